@@ -41,16 +41,9 @@ module bf_compound
 
   logic                              head_valid;
   logic                              head_first;
-  logic [LANES-1:0]                  head_active;
-  logic [LANES-1:0][1:0]             head_bank;
-  logic [LANES-1:0][8:0]             head_address;
   logic                              fetch;
 
   assign head_valid = entry_valid[read_pointer];
-  assign head_first = entry_first[read_pointer];
-  assign head_active = entry_active[read_pointer];
-  assign head_bank = entry_bank[read_pointer];
-  assign head_address = entry_address[read_pointer];
 
   // the old values are read once the head is known, in any cycle except
   // the one that loads a write, and stay in the read-data registers until
@@ -94,24 +87,62 @@ module bf_compound
     end
   end
 
-  // lane of each bank in the head's row group
+  // head entry by bank, registered one cycle ahead from the entry that
+  // becomes the head, so that the pop does not reach the adders
+
+  logic [1:0]                 next_pointer;
+  logic                       next_loaded;
+  logic                       next_first;
+  logic [LANES-1:0]           next_active;
+  logic [LANES-1:0][1:0]      next_bank;
+  logic [LANES-1:0][8:0]      next_address;
+  logic [3:0]                 next_used;
+  logic [3:0][LANES-1:0]      next_select;
+  logic [3:0][8:0]            next_bank_address;
+
+  assign next_pointer = sum_valid ? read_pointer + 2'd1 : read_pointer;
+  assign next_loaded = command_valid && write_pointer == next_pointer;
+  assign next_first = next_loaded ? command_first : entry_first[next_pointer];
+  assign next_active = next_loaded ? command_active : entry_active[next_pointer];
+  assign next_bank = next_loaded ? command_bank : entry_bank[next_pointer];
+  assign next_address = next_loaded ? command_address : entry_address[next_pointer];
+
+  always_comb begin
+    next_used = '0;
+    next_select = '0;
+    next_bank_address = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (next_active[lane]) begin
+        next_used[next_bank[lane]] = 1'b1;
+        next_select[next_bank[lane]] = '0;
+        next_select[next_bank[lane]][lane] = 1'b1;
+        next_bank_address[next_bank[lane]] = next_address[lane];
+      end
+    end
+  end
 
   logic [3:0]                 bank_used;
+  logic [3:0][LANES-1:0]      bank_select;
   logic [3:0][8:0]            bank_address;
   logic [3:0][W+1:0]          bank_sum_i;
   logic [3:0][W+1:0]          bank_sum_q;
 
+  always_ff @(posedge clk) begin
+    head_first <= next_first;
+    bank_used <= next_used;
+    bank_select <= next_select;
+    bank_address <= next_bank_address;
+  end
+
   always_comb begin
-    bank_used = '0;
-    bank_address = '0;
     bank_sum_i = '0;
     bank_sum_q = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (head_active[lane]) begin
-        bank_used[head_bank[lane]] = 1'b1;
-        bank_address[head_bank[lane]] = head_address[lane];
-        bank_sum_i[head_bank[lane]] = sum_i[lane];
-        bank_sum_q[head_bank[lane]] = sum_q[lane];
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (bank_select[bank][lane]) begin
+          bank_sum_i[bank] = sum_i[lane];
+          bank_sum_q[bank] = sum_q[lane];
+        end
       end
     end
   end
@@ -191,6 +222,7 @@ module bf_compound
   pixel_written_in_time: assert property (@(posedge clk) disable iff (!checking) !write_check || write_age <= 6'd26);
   pixel_pending_in_time: assert property (@(posedge clk) disable iff (!checking) !head_valid || head_age <= 6'd25);
   readout_alone: assert property (@(posedge clk) disable iff (!checking) !readout_request || !(sum_valid || fetch));
+  head_copy_current: assert property (@(posedge clk) disable iff (!checking) !head_valid || head_first == entry_first[read_pointer]);
   old_value_ready: assert property (@(posedge clk) disable iff (!checking) !sum_valid || (head_valid && (head_first || head_fetched)));
 
 endmodule
