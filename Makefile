@@ -14,7 +14,9 @@ KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 COMMON = flow/kit.tcl flow/open.tcl $(BUILD)/$*/keys/tools
 STAGE_ENV = LEVEL=$* BUILD_DIR=$(BUILD)/$* RTL_DIR=$(RTL_DIR)
-PARTITION_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fast,$(BUILD)/bf_part/bf_part_$(corner).lib)
+PARTITION_VIEWS = $(BUILD)/bf_part/views_cts/bf_part.lef \
+  $(foreach corner,slow typical fast,$(BUILD)/bf_part/views_cts/bf_part_$(corner).lib)
+HANDOFF_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fast,$(BUILD)/bf_part/bf_part_$(corner).lib)
 
 .PHONY: all bf_part bf_top abstract images ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
 .SECONDARY:
@@ -31,7 +33,7 @@ images: $(BUILD)/bf_part/placed.png $(BUILD)/bf_top/placed.png
 # compares the key's date in place of the inputs' own.
 $(BUILD)/%/keys/tools: FORCE
 	@mkdir -p $(dir $@)
-	@{ yosys -V; openroad -version; } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+	@{ yosys -V; openroad -version; } > $@.$$$$ && { cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
 
 # synthesis
 $(BUILD)/%/keys/synth: $(BUILD)/%/keys/tools FORCE
@@ -55,70 +57,116 @@ $(BUILD)/%/keys/macros: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/keys/tools FORCE
 $(BUILD)/%/3_macros.odb: $(BUILD)/%/keys/macros
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/3_macros.log $(OPENROAD) flow/$*/macros.tcl
 
+# scan flops, before the power grid
+$(BUILD)/%/keys/scan: $(BUILD)/%/3_macros.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/scan_replace.tcl flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/keys/scan
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/4_scan.log $(OPENROAD) flow/scan_replace.tcl
+
 # power grid
-$(BUILD)/%/keys/pdn: $(BUILD)/%/3_macros.odb $(BUILD)/%/keys/tools FORCE
+$(BUILD)/%/keys/pdn: $(BUILD)/%/4_scan.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/$*/pdn.tcl flow/$*/settings.tcl $(COMMON)
-$(BUILD)/%/4_pdn.odb: $(BUILD)/%/keys/pdn
-	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/4_pdn.log $(OPENROAD) flow/$*/pdn.tcl
+$(BUILD)/%/5_pdn.odb: $(BUILD)/%/keys/pdn
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/5_pdn.log $(OPENROAD) flow/$*/pdn.tcl
 
 # global placement
-$(BUILD)/%/keys/global: $(BUILD)/%/4_pdn.odb $(BUILD)/%/keys/tools FORCE
+$(BUILD)/%/keys/global: $(BUILD)/%/5_pdn.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/global_place.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
-$(BUILD)/%/5_global.odb: $(BUILD)/%/keys/global
-	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/5_global.log $(OPENROAD) flow/global_place.tcl
+$(BUILD)/%/6_global.odb: $(BUILD)/%/keys/global
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/6_global.log $(OPENROAD) flow/global_place.tcl
 
 # repair and detailed placement
-$(BUILD)/%/keys/placed: $(BUILD)/%/5_global.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/detail_place.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
-$(BUILD)/%/6_placed.odb: $(BUILD)/%/keys/placed
-	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/6_placed.log $(OPENROAD) flow/detail_place.tcl
+$(BUILD)/%/keys/placed: $(BUILD)/%/6_global.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/detail_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/$*/scan.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/7_placed.odb: $(BUILD)/%/keys/placed
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/7_placed.log $(OPENROAD) flow/detail_place.tcl
+
+# clock trees with the banks' own branches, then hold and setup repair at both corners
+$(BUILD)/%/keys/cts: $(BUILD)/%/7_placed.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/clock_tree.tcl flow/corners.tcl flow/$*/clocks.tcl \
+	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/8_cts.odb: $(BUILD)/%/keys/cts
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/8_cts.log $(OPENROAD) flow/clock_tree.tcl
+
+# decap, global route and antenna diodes
+$(BUILD)/%/keys/groute: $(BUILD)/%/8_cts.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/route_global.tcl flow/corners.tcl flow/$*/routing.tcl \
+	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/9_groute.odb: $(BUILD)/%/keys/groute
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/9_groute.log $(OPENROAD) flow/route_global.tcl
+
+# detailed route, antenna repair and filler
+$(BUILD)/%/keys/route: $(BUILD)/%/9_groute.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/route_detail.tcl flow/$*/routing.tcl flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/10_route.odb: $(BUILD)/%/keys/route
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/10_route.log $(OPENROAD) flow/route_detail.tcl
+
+# extraction, hand-off netlist, DEF and the final database
+$(BUILD)/%/keys/final: $(BUILD)/%/10_route.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/final.tcl flow/corners.tcl sdc/$*.func.sdc \
+	  flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/final.odb: $(BUILD)/%/keys/final
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/11_final.log $(OPENROAD) flow/final.tcl
+$(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.def: $(BUILD)/%/final.odb
+	@test -f $@
 
 # placed timing at the slow corner
-$(BUILD)/%/keys/timing: $(BUILD)/%/6_placed.odb $(BUILD)/%/keys/tools FORCE
+$(BUILD)/%/keys/timing: $(BUILD)/%/7_placed.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/timing.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/reports/timing.txt: $(BUILD)/%/keys/timing
-	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/7_timing.log $(OPENROAD) flow/timing.tcl
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/8_timing.log $(OPENROAD) flow/timing.tcl
 
-# partition abstract, one session per corner
-$(BUILD)/bf_part/keys/abstract: $(BUILD)/bf_part/6_placed.odb $(BUILD)/bf_part/keys/tools FORCE
+# partition views, one session per corner: from the clock tree stage for the top's flow, and from the
+# extracted final layout for hand-off and sign-off
+$(BUILD)/bf_part/keys/views_cts: $(BUILD)/bf_part/8_cts.odb $(BUILD)/bf_part/keys/tools FORCE
 	@$(KEY) $@ $< flow/abstract.tcl sdc/bf_part.func.sdc flow/bf_part/settings.tcl flow/kit.tcl flow/open.tcl \
 	  $(BUILD)/bf_part/keys/tools
-$(BUILD)/bf_part/bf_part.lef: $(BUILD)/bf_part/keys/abstract
+$(BUILD)/bf_part/keys/views_final: $(BUILD)/bf_part/final.odb $(BUILD)/bf_part/keys/tools FORCE
+	@$(KEY) $@ $< flow/abstract.tcl sdc/bf_part.func.sdc flow/bf_part/settings.tcl flow/kit.tcl flow/open.tcl \
+	  $(BUILD)/bf_part/keys/tools
+$(BUILD)/bf_part/views_cts/bf_part.lef: $(BUILD)/bf_part/keys/views_cts
 	for corner in slow typical fast; do \
-	  CORNER=$$corner LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part \
-	    $(RUN) $(BUILD)/bf_part/logs/8_abstract_$$corner.log $(OPENROAD) flow/abstract.tcl || exit 1; \
+	  SOURCE=8_cts CORNER=$$corner VIEW_DIR=$(BUILD)/bf_part/views_cts LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part \
+	    $(RUN) $(BUILD)/bf_part/logs/views_cts_$$corner.log $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
+$(BUILD)/bf_part/bf_part.lef: $(BUILD)/bf_part/keys/views_final
+	for corner in slow typical fast; do \
+	  SOURCE=final CORNER=$$corner VIEW_DIR=$(BUILD)/bf_part LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part \
+	    $(RUN) $(BUILD)/bf_part/logs/views_final_$$corner.log $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
+$(BUILD)/bf_part/views_cts/bf_part_%.lib: $(BUILD)/bf_part/views_cts/bf_part.lef
+	@test -f $@
 $(BUILD)/bf_part/bf_part_%.lib: $(BUILD)/bf_part/bf_part.lef
 	@test -f $@
 
 # layout pictures
 $(BUILD)/bf_top/keys/image: $(BUILD)/bf_part/bf_part.lef
-$(BUILD)/%/keys/image: $(BUILD)/%/6_placed.odb $(BUILD)/%/keys/tools FORCE
+$(BUILD)/%/keys/image: $(BUILD)/%/7_placed.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/image.py
 $(BUILD)/%/placed.png: $(BUILD)/%/keys/image
-	$(RUN) $(BUILD)/$*/logs/9_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/6_placed.def $@ $(KIT_LEFS) \
+	$(RUN) $(BUILD)/$*/logs/10_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/7_placed.def $@ $(KIT_LEFS) \
 	  $(if $(filter bf_top,$*),$(BUILD)/bf_part/bf_part.lef)
 
 # static IR drop on the placed databases with estimated activity
-ir: $(BUILD)/bf_part/6_placed.odb $(BUILD)/bf_top/6_placed.odb
+ir: $(BUILD)/bf_part/7_placed.odb $(BUILD)/bf_top/7_placed.odb
 	LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part $(RUN) $(BUILD)/bf_part/logs/ir.log $(OPENROAD) flow/ir.tcl
 	LEVEL=bf_top BUILD_DIR=$(BUILD)/bf_top $(RUN) $(BUILD)/bf_top/logs/ir.log $(OPENROAD) flow/ir.tcl
 
 # floorplan targets on the placed databases
-check-floorplan: $(BUILD)/bf_part/6_placed.odb $(BUILD)/bf_top/6_placed.odb
-	LEVEL=bf_part DATABASE=$(BUILD)/bf_part/6_placed.odb BUILD_DIR=$(BUILD)/bf_part $(OPENROAD) scripts/check_floorplan.tcl
-	LEVEL=bf_top DATABASE=$(BUILD)/bf_top/6_placed.odb BUILD_DIR=$(BUILD)/bf_top $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(BUILD)/bf_part/7_placed.odb $(BUILD)/bf_top/7_placed.odb
+	LEVEL=bf_part DATABASE=$(BUILD)/bf_part/7_placed.odb BUILD_DIR=$(BUILD)/bf_part $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=bf_top DATABASE=$(BUILD)/bf_top/7_placed.odb BUILD_DIR=$(BUILD)/bf_top $(OPENROAD) scripts/check_floorplan.tcl
 
 # continuous integration: the partition through global placement, with its constraint, macro, supply
 # and floorplan checks; keep-outs are judged after legalization, since global placement only spreads
-ci-flow: $(BUILD)/bf_part/5_global.odb $(BUILD)/bf_part/6_placed.odb
+ci-flow: $(BUILD)/bf_part/6_global.odb $(BUILD)/bf_part/7_placed.odb
 	for mode in func shift bist; do \
 	  MODE=$$mode LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part \
 	    $(RUN) $(BUILD)/bf_part/logs/ci_constraints_$$mode.log $(OPENROAD) flow/ci_constraints.tcl || exit 1; \
 	done
-	STAGE=5_global LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part \
+	STAGE=6_global LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part \
 	  $(RUN) $(BUILD)/bf_part/logs/ci_layout.log $(OPENROAD) flow/ci_layout.tcl
-	LEVEL=bf_part DATABASE=$(BUILD)/bf_part/6_placed.odb BUILD_DIR=$(BUILD)/bf_part \
+	LEVEL=bf_part DATABASE=$(BUILD)/bf_part/7_placed.odb BUILD_DIR=$(BUILD)/bf_part \
 	  $(RUN) $(BUILD)/bf_part/logs/ci_floorplan.log $(OPENROAD) scripts/check_floorplan.tcl
 
 # the test command of CI: model checks, benches and mutants at both levels, the partition through
@@ -134,8 +182,8 @@ ci-bench:
 	signoff run signoff/bf_part.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/bf_part
 	signoff run signoff/bf_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/bf_top
 
-ci-early: $(BUILD)/bf_part/5_global.odb $(BUILD)/bf_top/1_synth.v $(PARTITION_VIEWS)
-	signoff run signoff/bf_part.toml --early $(BUILD)/bf_part/5_global.odb --out $(SIGNOFF_OUT)/bf_part.early
+ci-early: $(BUILD)/bf_part/6_global.odb $(BUILD)/bf_top/1_synth.v $(PARTITION_VIEWS)
+	signoff run signoff/bf_part.toml --early $(BUILD)/bf_part/6_global.odb --out $(SIGNOFF_OUT)/bf_part.early
 	signoff run signoff/bf_top.toml --early $(BUILD)/bf_top/1_synth.v --out $(SIGNOFF_OUT)/bf_top.early
 
 clean:

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set legal [expr {$stage ne "5_global"}]
+set legal [expr {$stage ne "6_global"}]
 foreach net $power_nets {
   set options [expr {$legal ? {} : {-floorplanning}}]
   if {[catch {check_power_grid -net $net {*}$options} message]} {

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] open.tcl]
 
-open_checkpoint 5_global
+open_checkpoint 6_global
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 read_constraints sdc/$top.func.sdc
 set_layer_parasitics
 set_routing_layers -signal $signal_layers
@@ -22,5 +24,5 @@ begin_report placement
 report {check_placement -verbose}
 report {report_design_area}
 
-save_checkpoint 6_placed
-write_def $build_dir/6_placed.def
+save_checkpoint 7_placed
+write_def $build_dir/7_placed.def

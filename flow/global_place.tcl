@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-open_checkpoint 4_pdn
+open_checkpoint 5_pdn
 read_constraints sdc/$top.func.sdc
 set_layer_parasitics
 set_routing_layers -signal $signal_layers
@@ -53,4 +53,4 @@ global_placement -density $place_density -skip_initial_place {*}$modes
 # supplies of the cells that placement added
 global_connect
 
-save_checkpoint 5_global
+save_checkpoint 6_global

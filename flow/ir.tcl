@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 
 # typical corner, placement parasitics, estimated activity
-open_checkpoint 6_placed typical
+open_checkpoint 7_placed typical
 read_constraints sdc/$top.func.sdc
 set_layer_parasitics
 estimate_parasitics -placement

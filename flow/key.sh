@@ -2,9 +2,9 @@
 key=$1
 shift
 mkdir -p "$(dirname "$key")"
-sha256sum "$@" > "$key.new" || { rm -f "$key.new"; exit 1; }
-if cmp -s "$key.new" "$key"; then
-  rm -f "$key.new"
+sha256sum "$@" > "$key.$$" || { rm -f "$key.$$"; exit 1; }
+if cmp -s "$key.$$" "$key"; then
+  rm -f "$key.$$"
 else
-  mv "$key.new" "$key"
+  mv "$key.$$" "$key"
 fi

@@ -45,3 +45,13 @@ set tracks {
 
 set signal_layers Metal1-Metal5
 set power_nets {VDD VSS}
+
+# scan twins of the flops that synthesis maps to
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+# the reset synchronizers' flops stay off the chains, so that shift cannot assert a reset
+set scan_excluded {*u_sync_stage1* *u_sync_stage2*}

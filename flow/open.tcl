@@ -130,3 +130,23 @@ proc read_pin_file {file} {
 proc snap {value grid {offset 0.0}} {
   return [expr {$offset + round(($value - $offset) / $grid) * $grid}]
 }
+
+# area that the scan twins add to the flops they replace
+proc scan_area_increase {} {
+  global scan_twins scan_excluded
+  set db [ord::get_db]
+  set increase 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $scan_twins [$master getName]]} continue
+    set excluded 0
+    foreach pattern $scan_excluded {
+      if {[string match $pattern [$inst getName]]} { set excluded 1 }
+    }
+    if {$excluded} continue
+    set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+    set increase [expr {$increase + [ord::dbu_to_microns [expr {[$twin getWidth] - [$master getWidth]}]] * \
+      [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $increase
+}

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 
 # slow corner, ideal clocks, placement parasitics, derates and uncertainty from the SDC
-open_checkpoint 6_placed slow
+open_checkpoint 7_placed slow
 read_constraints sdc/$top.func.sdc
 set_layer_parasitics
 estimate_parasitics -placement

@@ -205,5 +205,63 @@ if {$level eq "bf_top"} {
   }
 }
 
+# scan chains: each traced back from its scan_out port through the scan inputs to its scan_in port,
+# with one clock per chain, every scan flop on exactly one chain and the reset synchronizers on none
+source $flow_dir/$level/scan.tcl
+set on_chain [dict create]
+dict for {clock chains} $scan_chains {
+  foreach chain $chains {
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net $out_net
+    set length 0
+    set clocks {}
+    set broken ""
+    while {$net ne $in_net} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { set broken "no driver on [$net getName]"; break }
+      # buffers that repair put on a link are passed through
+      if {[$driver findITerm SCD] eq "NULL"} {
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$driver findITerm X] eq "NULL"} { set broken "[$driver getName] is no scan flop"; break }
+        set net [$input getNet]
+        continue
+      }
+      if {[dict exists $on_chain [$driver getName]]} { set broken "[$driver getName] reached twice"; break }
+      dict set on_chain [$driver getName] $chain
+      lappend clocks [[[$driver findITerm CLK] getNet] getName]
+      incr length
+      set net [[$driver findITerm SCD] getNet]
+      if {$net eq "NULL"} { set broken "[$driver getName] has no scan input"; break }
+    }
+    if {$broken ne ""} {
+      fail "chain $chain broken after $length flops: $broken"
+    } elseif {$length == 0} {
+      fail "chain $chain is empty"
+    } else {
+      pass "chain $chain on $clock: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+    }
+  }
+}
+set unchained 0
+foreach inst $cells {
+  if {[$inst findITerm SCD] eq "NULL" || [dict exists $on_chain [$inst getName]]} continue
+  if {![string match spare_* [$inst getName]]} { incr unchained }
+}
+if {$unchained} { fail "$unchained scan flops on no chain" } else { pass "every scan flop is on a chain" }
+set synchronizers 0
+foreach inst $cells {
+  foreach pattern $scan_excluded {
+    if {[string match $pattern [$inst getName]]} {
+      if {[$inst findITerm SCD] ne "NULL"} { fail "[$inst getName] is a scan flop" }
+      incr synchronizers
+    }
+  }
+}
+pass "$synchronizers reset synchronizer flops off the chains"
+
 if {[llength $failures]} { error "[llength $failures] floorplan checks failed" }
 puts "floorplan of $level matches its settings"

@@ -13,11 +13,12 @@ foreach {cell pin} [concat $tie_low $tie_high] {
   repair_tie_fanout $library/$cell/$pin
 }
 lassign [count_cells] cells buffers cell_area
+set scan_area [scan_area_increase]
 
 # the logic band is sized for its utilization at placement
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
-set band_rows [expr {int(ceil($cell_area * $placement_growth / ($band_utilization * $die_width * $row_height)))}]
+set band_rows [expr {int(ceil(($cell_area + $scan_area) * $placement_growth / ($band_utilization * $die_width * $row_height)))}]
 set die_height [expr {2 * ($edge_margin + $sram_height + $sram_halo_band) + $band_rows * $row_height}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 
@@ -32,6 +33,7 @@ begin_report floorplan
 note [format "cells after synthesis %d, of which buffers %d, area %.0f um2" $synth_cells $synth_buffers $synth_area]
 note [format "cells without abc buffers %d, area %.0f um2" $unbuffered_cells $unbuffered_area]
 note [format "cells with one tie cell a load %d, area %.0f um2" $cells $cell_area]
+note [format "scan flops add %.0f um2" $scan_area]
 note [format "die %.2f x %.2f um, logic band %d rows (%.2f um)" $die_width $die_height $band_rows [expr {$band_rows * $row_height}]]
 
 save_checkpoint 2_floorplan

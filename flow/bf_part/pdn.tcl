@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. open.tcl]
 
-open_checkpoint 3_macros
+open_checkpoint 4_scan
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -32,4 +32,4 @@ foreach net $power_nets {
   report [list check_power_grid -net $net -floorplanning -error_file $build_dir/reports/pdn_$net.rpt]
 }
 
-save_checkpoint 4_pdn
+save_checkpoint 5_pdn

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. open.tcl]
 
-open_checkpoint 3_macros
+open_checkpoint 4_scan
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
@@ -90,4 +90,4 @@ foreach name $power_nets {
   }
 }
 
-save_checkpoint 4_pdn
+save_checkpoint 5_pdn

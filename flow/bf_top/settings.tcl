@@ -1,6 +1,6 @@
 set top bf_top
 set partition bf_part
-set partition_dir $::env(BUILD_DIR)/../$partition
+set partition_dir $::env(BUILD_DIR)/../$partition/views_cts
 set abstract_views [list $partition_dir/$partition.lef [dict create \
   slow $partition_dir/${partition}_slow.lib typical $partition_dir/${partition}_typical.lib fast $partition_dir/${partition}_fast.lib]]
 

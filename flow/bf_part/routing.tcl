@@ -1,0 +1,7 @@
+# share of each layer's tracks that global routing keeps back for detailed routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_keep_sites 3
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8

@@ -1,0 +1,34 @@
+# tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_cluster_diameter 60
+set clock_buffer_distance 150
+
+# Each pixel bank's clock pins get a branch about 0.4 ns ahead of the registers around the bank. Each
+# partition's clock pin gets a branch that leads the top's registers at its pin window by the
+# partition's own insertion delay, as its slow-corner view gives it, so that the registers on both
+# sides of the boundary are clocked together.
+set clock_branch_buffer sg13g2_buf_8
+set clock_branch_delay 0.15
+set clock_branch_radius 250.0
+set sram_clock_lead 0.4
+
+set hold_margin 0.05
+
+proc clock_branch_pins {block} {
+  global sram_master sram_clock_lead partition partition_dir
+  set stream [open $partition_dir/${partition}_slow.latency]
+  lassign [gets $stream] - latency_min - latency_max
+  close $stream
+  set branches {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram_master} {
+      regexp {pixel_sram[^0-9]*([0-9]+)} [$inst getName] -> bank
+      lappend branches pixel_bank$bank [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]] $sram_clock_lead
+    } elseif {$master eq $partition} {
+      lappend branches [$inst getName] [list [$inst findITerm clk]] $latency_max
+    }
+  }
+  return $branches
+}

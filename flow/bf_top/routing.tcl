@@ -1,0 +1,47 @@
+# share of each layer's tracks that global routing keeps back for detailed routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_keep_sites 3
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8
+
+# The partition's abstract has no antenna data, so nets that cross its edge can break the rule
+# unseen. Each partition input gets a diode beside its pin, and each gate that a partition output
+# drives gets one beside it, before global routing.
+proc before_global_route {} {
+  global partition
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set diode [$db findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set targets [list [list $x $y]]
+      } else {
+        set targets {}
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$inst getMaster]} continue
+          lassign [[$load getInst] getLocation] x y
+          lappend targets [list $x $y]
+        }
+      }
+      foreach target $targets {
+        lassign $target x y
+        set cell [odb::dbInst_create $block $diode pin_diode_$count]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "placed $count diodes at the partitions' pins"
+}

@@ -1,0 +1,37 @@
+# views of the slow and fast corners in one session, for the stages that repair hold
+proc open_checkpoint_corners {name {corners {slow fast}}} {
+  global tech_lef cell_lef sram_lef corner_libs abstract_views build_dir
+  define_corners {*}$corners
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  foreach {lef libs} $abstract_views { read_lef $lef }
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] { read_liberty -corner $corner $lib }
+    foreach {lef libs} $abstract_views { read_liberty -corner $corner [dict get $libs $corner] }
+  }
+  read_db $build_dir/$name.odb
+}
+
+# The flow leaves scan_en free, so that the shift paths into the scan flops get hold repair. test_mode
+# stays at 0, since it only selects the reset bypass and the clock gates' test enables.
+# Setup from scan_en is left to the shift mode's 40 ns period at sign-off, where it is timed.
+proc read_flow_constraints {} {
+  global top
+  read_constraints sdc/$top.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# the port budgets count from the registers' mean clock arrival, so they are read again once the
+# tree is built
+proc read_flow_constraints_propagated {} {
+  set_propagated_clock [all_clocks]
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# clock arrival at a pin, latest of rise and fall
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}

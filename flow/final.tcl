@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] $level routing.tcl]
+
+open_checkpoint_corners 10_route
+set block [ord::get_db_block]
+
+# parasitics of the routed layout, typical rules for every corner
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+
+# hand-off netlist without the cells that carry no signal
+set physical {}
+foreach name [concat $decap_cells $filler_cells] { lappend physical $name }
+write_verilog -remove_cells $physical $build_dir/final.v
+write_def $build_dir/final.def
+write_db $build_dir/final.odb
+
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+read_flow_constraints_propagated
+begin_report final_timing
+report {report_worst_slack -max -digits 3}
+report {report_worst_slack -min -digits 3}
+report {report_tns -digits 3}
+foreach corner {slow fast} {
+  report [list report_checks -corner $corner -path_delay min_max -group_path_count 5 -format end]
+}
+report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report {report_design_area}

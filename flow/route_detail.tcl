@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] $level routing.tcl]
+
+open_checkpoint 9_groute
+set_thread_count $route_threads
+set_routing_layers -signal $signal_layers
+
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+
+# antennas that detailed routing left get diodes and a second, incremental route
+set antenna_report $build_dir/reports/antenna.rpt
+set violations [check_antennas -report_file $antenna_report]
+if {$violations > 0} {
+  repair_antennas -ratio_margin 20 -iterations 5
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+  set violations [check_antennas -report_file $antenna_report]
+}
+
+# plain filler in the gaps that decap left
+filler_placement -prefix FILLER_ $filler_cells
+global_connect
+
+begin_report route
+note "antenna violations after routing: $violations"
+report {check_placement -verbose}
+report {report_design_area}
+
+save_checkpoint 10_route
