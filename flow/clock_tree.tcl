@@ -101,7 +101,7 @@ foreach branch $branch_list {
   if {![llength $arrivals]} { error "branch $name: no register of $root_name near its pins" }
   set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-  set buffer [odb::dbInst_create $block $buffer_master clock_branch_$name]
+  set buffer [odb::dbInst_create $block $buffer_master clock_branch_buffer_$name]
   $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
   set branch_net [odb::dbNet_create $block clock_branch_$name]

@@ -31,10 +31,11 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL"} { lappend connections [[$iterm getMTerm] getName] $net }
   }
-  set orient [$inst getOrient]
-  set location [$inst getLocation]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $twin $name]
+  # a fenced register stays in its fence
+  if {$group ne "NULL"} { $group addInst $scan_inst }
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }
