@@ -109,13 +109,13 @@ foreach branch $branch_list {
   [$buffer findITerm X] connect $branch_net
   foreach iterm $iterms { $iterm connect $branch_net }
 
-  # the tap nearest in arrival among those within reach, else among all; the second pass corrects
-  # the branch's own delay by the first pass's measurement
+  # the tap nearest in arrival, looked for further out until one is within the tolerance; each pass
+  # corrects the branch's own delay by the last pass's measurement
   set branch_delay $clock_branch_delay
-  foreach pass {1 2} {
+  foreach pass {1 2 3} {
     set target [expr {$register_arrival - $lead - $branch_delay}]
     set best {}
-    foreach reach [list $radius 1e12] {
+    foreach reach [list $radius [expr {2 * $radius}] [expr {4 * $radius}] 1e12] {
       foreach tap [tree_taps $root_name] {
         lassign $tap net driver
         if {[$net getName] eq [$branch_net getName]} continue
@@ -131,7 +131,7 @@ foreach branch $branch_list {
         set error [expr {abs($arrival - $target)}]
         if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival] }
       }
-      if {$best ne ""} break
+      if {$best ne "" && [lindex $best 0] < $clock_branch_tolerance} break
     }
     lassign $best error tap_net tap_arrival
     set input [$buffer findITerm A]

@@ -79,8 +79,10 @@ set_output_delay {*}$aclk_reference -max $test_budget $aclk_scan_out
 set_output_delay {*}$aclk_reference -min 0.0 $aclk_scan_out
 
 # resets
-set_input_delay {*}$clk_reference 0.0 [get_ports rst_n]
-set_input_delay {*}$aclk_reference 0.0 [get_ports aresetn]
+# against the clock's edge itself, not the registers' mean arrival, so that the bound below is the
+# wire's alone
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock aclk 0.0 [get_ports aresetn]
 # rst_n and aresetn are asynchronous and each enters its own synchronizer, so only the wire to the
 # first stage is bounded and hold is not checked
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_n aresetn}]

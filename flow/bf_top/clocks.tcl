@@ -11,6 +11,7 @@ set clock_buffer_distance 150
 set clock_branch_buffer sg13g2_buf_8
 set clock_branch_delay 0.15
 set clock_branch_radius 250.0
+set clock_branch_tolerance 0.08
 set sram_clock_lead 0.4
 
 set hold_margin 0.05
