@@ -18,7 +18,7 @@ PARTITION_VIEWS = $(BUILD)/bf_part/views_cts/bf_part.lef \
   $(foreach corner,slow typical fast,$(BUILD)/bf_part/views_cts/bf_part_$(corner).lib)
 HANDOFF_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fast,$(BUILD)/bf_part/bf_part_$(corner).lib)
 
-.PHONY: all bf_part bf_top abstract images ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
+.PHONY: all bf_part bf_top abstract handoff images signoff own-checks flat-timing checklist ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -27,7 +27,9 @@ all: bf_part bf_top images
 bf_part: $(BUILD)/bf_part/reports/timing.txt
 bf_top: $(BUILD)/bf_top/reports/timing.txt
 abstract: $(PARTITION_VIEWS)
-images: $(BUILD)/bf_part/placed.png $(BUILD)/bf_top/placed.png
+handoff: $(foreach level,bf_part bf_top,$(foreach view,final.gds final.v final.spef final.def,$(BUILD)/$(level)/$(view))) \
+  $(HANDOFF_VIEWS)
+images: $(BUILD)/bf_part/placed.png $(BUILD)/bf_top/placed.png $(BUILD)/bf_part/routed.png $(BUILD)/bf_top/routed.png
 
 # A stage reruns when the hash of its inputs changes. Its key file is rewritten only then, so make
 # compares the key's date in place of the inputs' own.
@@ -101,12 +103,19 @@ $(BUILD)/%/keys/route: $(BUILD)/%/9_groute.odb $(BUILD)/%/keys/tools FORCE
 $(BUILD)/%/10_route.odb: $(BUILD)/%/keys/route
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/10_route.log $(OPENROAD) flow/route_detail.tcl
 
+# timing repair on the extracted layout and incremental routing
+$(BUILD)/%/keys/eco: $(BUILD)/%/10_route.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco.tcl flow/corners.tcl flow/$*/routing.tcl \
+	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/11_eco.log $(OPENROAD) flow/eco.tcl
+
 # extraction, hand-off netlist, DEF and the final database
-$(BUILD)/%/keys/final: $(BUILD)/%/10_route.odb $(BUILD)/%/keys/tools FORCE
+$(BUILD)/%/keys/final: $(BUILD)/%/11_eco.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/final.tcl flow/corners.tcl sdc/$*.func.sdc \
 	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/final.odb: $(BUILD)/%/keys/final
-	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/11_final.log $(OPENROAD) flow/final.tcl
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/12_final.log $(OPENROAD) flow/final.tcl
 $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.def: $(BUILD)/%/final.odb
 	@test -f $@
 
@@ -139,12 +148,25 @@ $(BUILD)/bf_part/views_cts/bf_part_%.lib: $(BUILD)/bf_part/views_cts/bf_part.lef
 $(BUILD)/bf_part/bf_part_%.lib: $(BUILD)/bf_part/bf_part.lef
 	@test -f $@
 
-# layout pictures
-$(BUILD)/bf_top/keys/image: $(BUILD)/bf_part/bf_part.lef
+# GDS with the cells' layouts, the partitions' own GDS at the top, and metal and active fill
+$(BUILD)/bf_top/keys/gds: $(BUILD)/bf_part/final.gds $(HANDOFF_VIEWS)
+$(BUILD)/%/keys/gds: $(BUILD)/%/final.def $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/gds.py
+$(BUILD)/%/final.gds: $(BUILD)/%/keys/gds
+	$(RUN) $(BUILD)/$*/logs/13_gds.log $(PYTHON_EXE) flow/gds.py $* $(BUILD)
+
+# layout pictures, placed and routed
+$(BUILD)/bf_top/keys/image: $(PARTITION_VIEWS)
 $(BUILD)/%/keys/image: $(BUILD)/%/7_placed.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/image.py
 $(BUILD)/%/placed.png: $(BUILD)/%/keys/image
-	$(RUN) $(BUILD)/$*/logs/10_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/7_placed.def $@ $(KIT_LEFS) \
+	$(RUN) $(BUILD)/$*/logs/13_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/7_placed.def $@ $(KIT_LEFS) \
+	  $(if $(filter bf_top,$*),$(BUILD)/bf_part/views_cts/bf_part.lef)
+$(BUILD)/bf_top/keys/routed_image: $(HANDOFF_VIEWS)
+$(BUILD)/%/keys/routed_image: $(BUILD)/%/final.def $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/image.py
+$(BUILD)/%/routed.png: $(BUILD)/%/keys/routed_image
+	$(RUN) $(BUILD)/$*/logs/13_routed_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/final.def $@ $(KIT_LEFS) \
 	  $(if $(filter bf_top,$*),$(BUILD)/bf_part/bf_part.lef)
 
 # static IR drop on the placed databases with estimated activity
@@ -185,6 +207,25 @@ ci-bench:
 ci-early: $(BUILD)/bf_part/6_global.odb $(BUILD)/bf_top/1_synth.v $(PARTITION_VIEWS)
 	signoff run signoff/bf_part.toml --early $(BUILD)/bf_part/6_global.odb --out $(SIGNOFF_OUT)/bf_part.early
 	signoff run signoff/bf_top.toml --early $(BUILD)/bf_top/1_synth.v --out $(SIGNOFF_OUT)/bf_top.early
+
+# the project's own checks on the final layouts and netlists
+flat-timing: $(foreach level,bf_part bf_top,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+	BUILD=$(BUILD) REPORT_DIR=$(BUILD)/checks/flat_timing scripts/flat_timing.sh
+
+checklist: $(BUILD)/bf_part/final.odb $(BUILD)/bf_top/final.odb $(HANDOFF_VIEWS)
+	status=0; for level in bf_part bf_top; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level $(RUN) $(BUILD)/checks/checklist_$$level.log \
+	    $(OPENROAD) scripts/checklist.tcl || status=1; \
+	done; exit $$status
+
+# rebuilds every level to GDS, then the whole sign-off at both levels and the own checks; a failure
+# of one does not stop the others, and the target fails if any failed
+signoff: handoff
+	status=0; \
+	signoff run signoff/bf_part.toml -j 8 || status=1; \
+	signoff run signoff/bf_top.toml -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/bf_part $(BUILD)/bf_top

@@ -135,7 +135,43 @@ beamforming power.
 Hand-off views
 --------------
 
-``make abstract`` writes the partition's abstract (LEF) and its timing models
-(Liberty, one session per corner) from the placed partition, which the top's
-floorplan uses. The routed views, GDS, SPEF and the IR and BIST results are
-not built yet, because the flow ends at placement.
+``make handoff`` builds every view from a clean checkout. Each level's files lie
+in ``build/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+   * - filled GDS, both levels
+     - ``final.gds``
+     - ``flow/gds.py`` on the routed DEF, with the partitions' own GDS at the top
+   * - netlist, both levels
+     - ``final.v``
+     - the final stage, without filler and decap cells
+   * - parasitics, both levels
+     - ``final.spef``
+     - OpenRCX in the final stage
+   * - DEF and database, both levels
+     - ``final.def``, ``final.odb``
+     - the final stage
+   * - partition abstract
+     - ``bf_part.lef``
+     - ``flow/abstract.tcl`` on the routed partition
+   * - partition timing models
+     - ``bf_part_slow.lib``, ``bf_part_typical.lib``, ``bf_part_fast.lib``
+     - ``flow/abstract.tcl``, one session per corner, with the extracted parasitics
+   * - constraints
+     - ``sdc/bf_top.func.sdc``, ``sdc/bf_top.shift.sdc``, ``sdc/bf_top.bist.sdc``
+     - by hand
+   * - pin order
+     - ``flow/bf_top.pins``, ``flow/bf_part.pins``
+     - by hand, frozen with the RTL
+
+The timing models carry no clock insertion arcs. The partition's own insertion
+delay at each corner is written beside its model (``bf_part_CORNER.latency``),
+and the top's clock plan leads each partition's clock pin by that amount. The
+top's own flow runs on views written from the partition's clock-tree stage
+(``build/bf_part/views_cts/``), so that it can start before the partition is
+routed.

@@ -440,3 +440,69 @@ Every register is a scan register. Each partition has four chains and the top
 four more, 20 in all, shifted at 25 MHz. The top's ``clk`` and ``aclk`` registers
 are on separate chains, and no chain ends on a synchronizer's first stage. The
 two flops of each ``bf_reset_sync`` are left off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan ports
+     - Clock
+     - Flops (run route-1)
+   * - partition chains 0 to 3, in each ``u_partN``
+     - ``scan_in[4N+k]``, ``scan_out[4N+k]`` at the top
+     - ``clk``
+     - 766 each
+   * - top chains 16 to 18
+     - ``scan_in[16]`` to ``scan_in[18]``
+     - ``clk``
+     - 1,082 each
+   * - top chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``aclk``
+     - 837
+
+Flops are replaced by sg13g2_sdfrbpq_1 before the power grid is built and
+stitched by location after global placement. Each chain takes an equal share of
+its clock's flops, sorted by x, and runs through them in a snake of 20 um
+stripes. ``scan_chains.csv`` in each level's build folder lists every chain in
+shift order.
+
+Clock trees
+-----------
+
+Each level builds its ``clk`` tree (and at the top the ``aclk`` tree) from
+clusters of at most eight sinks, because of the cells' fanout limit of 8. Two
+kinds of clock pins are taken off the tree and given a branch of their own,
+tapped from the tree net whose arrival best meets the branch's target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Level
+     - Target arrival
+   * - clock pins of each SRAM
+     - both
+     - 0.4 ns ahead of the mean arrival at the registers within 250 um
+   * - clock pin of each partition
+     - top
+     - the top registers' mean arrival at the partition's pin window, less the
+       partition's own insertion delay from its slow-corner view
+
+The early SRAM clock adds to the read path's margin and takes most of the hold
+repair off the macro's inputs. The partition branch clocks the registers on
+both sides of the boundary together. The ``aclk`` tree is built on its own and
+its arrival is reported against ``clk`` with the divider's offset as source
+latency.
+
+Spare cells, decap and filler
+-----------------------------
+
+Spare-cell groups sit at the centres of a grid of at most 140 um each way over
+every placement area, so that a group lies within 99 um in a straight line and
+140 um in Manhattan distance of every cell. A group holds a tie cell and about
+2% of the cell area divided over the groups, in inverters, buffers, NAND, NOR,
+AOI, OAI, XOR and multiplexer cells, with their inputs tied low. Decap
+(sg13g2_decap_8 and sg13g2_decap_4) fills every row gap before detailed
+routing, less three sites at the end of each gap that are kept for antenna
+diodes and repair buffers. Plain filler takes the rest after routing.

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] $level routing.tcl]
 
-open_checkpoint_corners 10_route
+open_checkpoint_corners 11_eco
 set block [ord::get_db_block]
 
 # parasitics of the routed layout, typical rules for every corner
@@ -18,6 +18,7 @@ write_def $build_dir/final.def
 write_db $build_dir/final.odb
 
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+read_flow_constraints
 read_flow_constraints_propagated
 begin_report final_timing
 report {report_worst_slack -max -digits 3}

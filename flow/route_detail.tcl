@@ -5,14 +5,14 @@ open_checkpoint 9_groute
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers
 
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # antennas that detailed routing left get diodes and a second, incremental route
 set antenna_report $build_dir/reports/antenna.rpt
 set violations [check_antennas -report_file $antenna_report]
 if {$violations > 0} {
   repair_antennas -ratio_margin 20 -iterations 5
-  detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set violations [check_antennas -report_file $antenna_report]
 }
 

@@ -38,8 +38,13 @@ set decap_count 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
   set y [$row_box yMin]
-  set spans [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
-  lappend spans [list [$row_box xMax] [$row_box xMax]]
+  set spans [list [list [$row_box xMax] [$row_box xMax]]]
+  if {[dict exists $occupied $y]} {
+    foreach span [dict get $occupied $y] {
+      if {[lindex $span 1] > [$row_box xMin] && [lindex $span 0] < [$row_box xMax]} { lappend spans $span }
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
   set x [$row_box xMin]
   foreach span $spans {
     lassign $span start end
@@ -71,7 +76,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_macro_extension 2
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # Antennas are repaired on the detailed routes: the incremental global route that repair_antennas

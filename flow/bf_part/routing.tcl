@@ -5,3 +5,10 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_keep_sites 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
+
+# global routing's rip-up rounds, and detailed routing's last iteration
+set route_congestion_iterations 50
+set route_end_iteration 64
+
+# timing repair on the extracted layout
+set eco_repair 1

@@ -6,6 +6,10 @@ set decap_keep_sites 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
+# global routing's rip-up rounds, and detailed routing's last iteration
+set route_congestion_iterations 10
+set route_end_iteration 4
+
 # The partition's abstract has no antenna data, so nets that cross its edge can break the rule
 # unseen. Each partition input gets a diode beside its pin, and each gate that a partition output
 # drives gets one beside it, before global routing.
@@ -45,3 +49,6 @@ proc before_global_route {} {
   detailed_placement
   puts "placed $count diodes at the partitions' pins"
 }
+
+# timing repair on the extracted layout waits for the routing to converge
+set eco_repair 0

@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] $level routing.tcl]
+
+# Timing repair on the routed layout with its extracted parasitics, since placement estimates read
+# long routed nets short.
+open_checkpoint_corners 10_route
+set_thread_count $route_threads
+set block [ord::get_db_block]
+read_flow_constraints
+set_layer_parasitics
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build_dir/reports/eco_before.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/reports/eco_before.spef }
+read_flow_constraints_propagated
+
+begin_report eco
+report {report_worst_slack -max -digits 3}
+report {report_worst_slack -min -digits 3}
+report {report_tns -digits 3}
+
+# A level whose detailed routing has not converged is passed on unrepaired, since repair cannot be
+# judged on its wiring
+if {!$eco_repair} {
+  note "no repair: the routing has not converged"
+  save_checkpoint 11_eco
+  exit
+}
+
+# filler leaves room for the repair; decap stays
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} { odb::dbInst_destroy $inst }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_connect
+
+set rerouted 0
+# Detailed routing reads back its own off-grid jogs at pins as non-orthogonal wires (DRT-1010) and
+# stops, so every signal net is routed again along its guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+if {$violations > 0} {
+  repair_antennas -ratio_margin 20 -iterations 1
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+}
+
+filler_placement -prefix FILLER_ $filler_cells
+global_connect
+
+note "nets routed again: $rerouted"
+note "antenna violations after the ECO route: $violations"
+report {check_placement -verbose}
+
+save_checkpoint 11_eco
