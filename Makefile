@@ -18,7 +18,7 @@ PARTITION_VIEWS = $(BUILD)/bf_part/views_cts/bf_part.lef \
   $(foreach corner,slow typical fast,$(BUILD)/bf_part/views_cts/bf_part_$(corner).lib)
 HANDOFF_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fast,$(BUILD)/bf_part/bf_part_$(corner).lib)
 
-.PHONY: all bf_part bf_top abstract handoff images signoff own-checks flat-timing checklist ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
+.PHONY: all bf_part bf_top abstract handoff images signoff own-checks flat-timing checklist scan-shift reset-x bist-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -143,6 +143,14 @@ $(BUILD)/bf_part/bf_part.lef: $(BUILD)/bf_part/keys/views_final
 	  SOURCE=final CORNER=$$corner VIEW_DIR=$(BUILD)/bf_part LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part \
 	    $(RUN) $(BUILD)/bf_part/logs/views_final_$$corner.log $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
+$(BUILD)/bf_part/keys/views_ci: $(BUILD)/bf_part/7_placed.odb $(BUILD)/bf_part/keys/tools FORCE
+	@$(KEY) $@ $< flow/abstract.tcl sdc/bf_part.func.sdc flow/bf_part/settings.tcl flow/kit.tcl flow/open.tcl \
+	  $(BUILD)/bf_part/keys/tools
+$(BUILD)/bf_part/views_ci/bf_part.lef: $(BUILD)/bf_part/keys/views_ci
+	for corner in slow typical fast; do \
+	  SOURCE=7_placed CORNER=$$corner VIEW_DIR=$(BUILD)/bf_part/views_ci LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part \
+	    $(RUN) $(BUILD)/bf_part/logs/views_ci_$$corner.log $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
 $(BUILD)/bf_part/views_cts/bf_part_%.lib: $(BUILD)/bf_part/views_cts/bf_part.lef
 	@test -f $@
 $(BUILD)/bf_part/bf_part_%.lib: $(BUILD)/bf_part/bf_part.lef
@@ -201,12 +209,13 @@ ci-model:
 	$(PYTHON) model/test_model.py
 
 ci-bench:
-	signoff run signoff/bf_part.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/bf_part
-	signoff run signoff/bf_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/bf_top
+	signoff run signoff/bf_part.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/bf_part
+	signoff run signoff/bf_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/bf_top
 
-ci-early: $(BUILD)/bf_part/6_global.odb $(BUILD)/bf_top/1_synth.v $(PARTITION_VIEWS)
+ci-early: $(BUILD)/bf_part/6_global.odb $(BUILD)/bf_top/1_synth.v $(BUILD)/bf_part/views_ci/bf_part.lef
 	signoff run signoff/bf_part.toml --early $(BUILD)/bf_part/6_global.odb --out $(SIGNOFF_OUT)/bf_part.early
-	signoff run signoff/bf_top.toml --early $(BUILD)/bf_top/1_synth.v --out $(SIGNOFF_OUT)/bf_top.early
+	signoff run signoff/bf_top.toml -D partition_views=$(BUILD)/bf_part/views_ci --early $(BUILD)/bf_top/1_synth.v \
+	  --out $(SIGNOFF_OUT)/bf_top.early
 
 # the project's own checks on the final layouts and netlists
 flat-timing: $(foreach level,bf_part bf_top,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
@@ -216,6 +225,21 @@ checklist: $(BUILD)/bf_part/final.odb $(BUILD)/bf_top/final.odb $(HANDOFF_VIEWS)
 	status=0; for level in bf_part bf_top; do \
 	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level $(RUN) $(BUILD)/checks/checklist_$$level.log \
 	    $(OPENROAD) scripts/checklist.tcl || status=1; \
+	done; exit $$status
+
+# scan shift through every chain, outputs known after reset, and the BIST result of each macro, on
+# the final netlists
+scan-shift: $(BUILD)/bf_part/final.v $(BUILD)/bf_top/final.v
+	BUILD=$(BUILD) $(PYTHON) scripts/scan_shift.py --level both
+reset-x: $(BUILD)/bf_part/final.v $(BUILD)/bf_top/final.v
+	BUILD=$(BUILD) $(PYTHON) scripts/reset_x.py --level both
+bist-macros: $(BUILD)/bf_part/final.v $(BUILD)/bf_top/final.v
+	BUILD=$(BUILD) $(PYTHON) scripts/bist_macros.py --fault u_part2 --fault-low 'pixel_sram[1]'
+
+own-checks:
+	status=0; \
+	for check in scan-shift reset-x bist-macros flat-timing checklist; do \
+	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 
 # rebuilds every level to GDS, then the whole sign-off at both levels and the own checks; a failure

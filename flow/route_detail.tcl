@@ -7,10 +7,12 @@ set_routing_layers -signal $signal_layers
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-# antennas that detailed routing left get diodes and a second, incremental route
+# antennas that detailed routing left get diodes and a second, incremental route, once the routing
+# is clean
 set antenna_report $build_dir/reports/antenna.rpt
 set violations [check_antennas -report_file $antenna_report]
-if {$violations > 0} {
+set route_violations [detailed_route_num_drvs]
+if {$violations > 0 && $route_violations == 0} {
   repair_antennas -ratio_margin 20 -iterations 5
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set violations [check_antennas -report_file $antenna_report]
@@ -21,6 +23,7 @@ filler_placement -prefix FILLER_ $filler_cells
 global_connect
 
 begin_report route
+note "routing violations: [detailed_route_num_drvs]"
 note "antenna violations after routing: $violations"
 report {check_placement -verbose}
 report {report_design_area}

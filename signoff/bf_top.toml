@@ -2,6 +2,10 @@ include = "signoff/bf_top.limits.toml"
 design = "designs/bf_top.json"
 related_clocks = [["clk", "aclk"]]
 
+# the partition's views: the hand-off set from its routed layout, or another set by -D
+[vars]
+partition_views = "build/bf_part"
+
 [files]
 synth = "build/bf_top/1_synth.v"
 odb = "build/bf_top/final.odb"
@@ -13,9 +17,9 @@ model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "bf_part"
-lef = "build/bf_part/bf_part.lef"
+lef = "$partition_views/bf_part.lef"
 gds = "build/bf_part/final.gds"
-lib = { slow = "build/bf_part/bf_part_slow.lib", typical = "build/bf_part/bf_part_typical.lib", fast = "build/bf_part/bf_part_fast.lib" }
+lib = { slow = "$partition_views/bf_part_slow.lib", typical = "$partition_views/bf_part_typical.lib", fast = "$partition_views/bf_part_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -8,7 +8,7 @@ set route_threads 8
 
 # global routing's rip-up rounds, and detailed routing's last iteration
 set route_congestion_iterations 10
-set route_end_iteration 4
+set route_end_iteration 1
 
 # The partition's abstract has no antenna data, so nets that cross its edge can break the rule
 # unseen. Each partition input gets a diode beside its pin, and each gate that a partition output

@@ -1,0 +1,203 @@
+source flow/open.tcl
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+open_checkpoint $stage
+set block [ord::get_db_block]
+
+set table {}
+set failures 0
+proc um {value} { ord::dbu_to_microns $value }
+proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}
+}
+proc clip {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]
+}
+proc figure {name value target verdict} {
+  lappend ::table [list $name $value $target $verdict]
+  if {$verdict eq "FAIL"} { incr ::failures }
+}
+proc judge {pass} { expr {$pass ? "pass" : "FAIL"} }
+
+# cells by kind; spare groups by grid point
+set macros {}
+set kinds [dict create logic {} spare {} decap {} fill {}]
+set groups {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[regexp {^spare_(\d+)_(\d+)_} [$inst getName] -> column row]} {
+    dict lappend kinds spare $inst
+    dict lappend groups ${column}_$row $inst
+  } elseif {[string match sg13g2_decap_* [$master getName]]} {
+    dict lappend kinds decap $inst
+  } elseif {[string match sg13g2_fill_* [$master getName]]} {
+    dict lappend kinds fill $inst
+  } else {
+    dict lappend kinds logic $inst
+  }
+}
+set areas [dict map {kind insts} $kinds {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set area
+}]
+
+# outline
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set width [expr {$die_x1 - $die_x0}]
+set height [expr {$die_y1 - $die_y0}]
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set aspect [expr {max($width, $height) / min($width, $height)}]
+set long_edge [expr {$width >= $height ? "south" : "west"}]
+figure "die (um)" [format "%.2f x %.2f" $width $height] "" report
+figure "die area (mm2)" [format %.3f [expr {$width * $height / 1e6}]] "" report
+figure "aspect ratio" [format "%.2f, long edge %s" $aspect $long_edge] \
+  [expr {$level eq "bf_top" ? "about 1.6, long edge south" : ""}] report
+figure "core area (mm2)" [format %.3f [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) / 1e6}]] "" report
+
+# placement regions, found as the floorplan check finds them
+if {$level eq "bf_part"} {
+  set south_top $die_y0
+  set north_bottom $die_y1
+  foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {$y0 < ($die_y0 + $die_y1) / 2} { set south_top [expr {max($south_top, $y1)}] } else { set north_bottom [expr {min($north_bottom, $y0)}] }
+  }
+  set regions [dict create band [list [list $die_x0 $south_top $die_x1 $north_bottom] $band_utilization]]
+} else {
+  set block_width [um [[[ord::get_db] findMaster $partition] getWidth]]
+  set strip_top [expr {$core_y0 + $io_strip_rows * $row_height}]
+  set regions [dict create \
+    spine [list [list [expr {$core_x0 + $block_width}] $strip_top [expr {$core_x1 - $block_width}] $core_y1] $top_utilization] \
+    strip [list [list $core_x0 $core_y0 $core_x1 $strip_top] $top_utilization]]
+  foreach region [$block getRegions] {
+    set name [$region getName]
+    if {![dict exists $row_adder_patterns $name]} continue
+    dict set regions $name [list [box_um [lindex [$region getBoundaries] 0]] $adder_density]
+  }
+  foreach name [dict keys $row_adder_patterns] {
+    if {![dict exists $regions $name]} { figure "$name utilization" "no region" [format %.2f $adder_density] FAIL }
+  }
+}
+
+# row area, less what macros cover
+set row_boxes [lmap row [$block getRows] { box_um [$row getBBox] }]
+set macro_boxes [lmap inst $macros { box_um [$inst getBBox] }]
+set row_area 0.0
+foreach row $row_boxes {
+  set row_area [expr {$row_area + [overlap $row $row]}]
+  foreach macro $macro_boxes { set row_area [expr {$row_area - [overlap $row $macro]}] }
+}
+
+# a cell counts in the region that holds its centre
+set tolerance 0.03
+dict for {name entry} $regions {
+  lassign $entry region target
+  set region_rows 0.0
+  foreach row $row_boxes {
+    set part [clip $row $region]
+    set region_rows [expr {$region_rows + [overlap $part $part]}]
+    foreach macro $macro_boxes { set region_rows [expr {$region_rows - [overlap $part $macro]}] }
+  }
+  lassign $region rx0 ry0 rx1 ry1
+  set used [dict map {kind insts} $kinds {
+    set area 0.0
+    foreach inst $insts {
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} { set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}] }
+    }
+    set area
+  }]
+  if {$region_rows <= 0} {
+    figure "$name utilization" "no rows" [format %.2f $target] FAIL
+    continue
+  }
+  set logic [expr {[dict get $used logic] / $region_rows}]
+  set all [expr {([dict get $used logic] + [dict get $used spare] + [dict get $used decap] + [dict get $used fill]) / $region_rows}]
+  figure "$name utilization, logic cells" [format %.3f $logic] [format "%.2f +-%.2f" $target $tolerance] \
+    [judge [expr {abs($logic - $target) <= $tolerance}]]
+  figure "$name utilization, all cells" [format %.3f $all] "" report
+}
+
+# row area not taken by logic or spares: decap first, filler for the rest
+set free [expr {$row_area - [dict get $areas logic] - [dict get $areas spare]}]
+figure "free row area (um2)" [format %.0f $free] "" report
+if {$free <= 0} {
+  figure "decap share of free row area" "no free row area" ">= 0.50" FAIL
+} else {
+  set decap_share [expr {[dict get $areas decap] / $free}]
+  set fill_share [expr {[dict get $areas fill] / $free}]
+  figure "decap share of free row area" [format %.3f $decap_share] ">= 0.50" [judge [expr {$decap_share >= 0.5}]]
+  figure "filler share of free row area" [format %.3f $fill_share] "" report
+  figure "free row area left empty" [format %.3f [expr {1.0 - $decap_share - $fill_share}]] "" report
+}
+
+# spare groups: each group's centre is the mean of its cells' centres
+set centres {}
+dict for {name insts} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+  }
+  lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+set spare_share [expr {[dict get $areas spare] / ([dict get $areas logic] + [dict get $areas spare])}]
+figure "spare groups" [dict size $groups] "" report
+figure "spare share of cell area" [format "%.2f%%" [expr {100 * $spare_share}]] "about 2%" report
+
+set limit 150.0
+if {![dict size $groups]} {
+  figure "spare distance" "no spare cells" "<= $limit um" FAIL
+} else {
+  set worst_straight {0.0 ""}
+  set worst_manhattan {0.0 ""}
+  foreach inst [dict get $kinds logic] {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set straight 1e9
+    set manhattan 1e9
+    foreach centre $centres {
+      lassign $centre cx cy
+      set dx [expr {abs($x - $cx)}]
+      set dy [expr {abs($y - $cy)}]
+      set straight [expr {min($straight, hypot($dx, $dy))}]
+      set manhattan [expr {min($manhattan, $dx + $dy)}]
+    }
+    if {$straight > [lindex $worst_straight 0]} { set worst_straight [list $straight [$inst getName]] }
+    if {$manhattan > [lindex $worst_manhattan 0]} { set worst_manhattan [list $manhattan [$inst getName]] }
+  }
+  lassign $worst_straight distance name
+  figure "spare distance, straight (um)" [format "%.1f at %s" $distance $name] "<= $limit" [judge [expr {$distance <= $limit}]]
+  lassign $worst_manhattan distance name
+  figure "spare distance, Manhattan (um)" [format "%.1f at %s" $distance $name] "<= $limit" [judge [expr {$distance <= $limit}]]
+}
+
+set width_name [tcl::mathfunc::max {*}[lmap line $table { string length [lindex $line 0] }]]
+set width_value [tcl::mathfunc::max {*}[lmap line $table { string length [lindex $line 1] }]]
+set width_target [tcl::mathfunc::max 6 {*}[lmap line $table { string length [lindex $line 2] }]]
+puts "\n$level $stage"
+puts [format "%-*s  %-*s  %-*s  %s" $width_name figure $width_value value $width_target target result]
+foreach line $table {
+  lassign $line name value target verdict
+  puts [format "%-*s  %-*s  %-*s  %s" $width_name $name $width_value $value $width_target $target $verdict]
+}
+if {$failures} {
+  puts "$failures checklist figures missed in $level $stage"
+  exit 1
+}

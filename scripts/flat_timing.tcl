@@ -1,0 +1,171 @@
+proc setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+if {$mode ni {func shift bist}} { error "MODE is $mode, expected func, shift or bist" }
+if {$corner ni {slow fast}} { error "CORNER is $corner, expected slow or fast" }
+# the top's sdc takes the aclk source latency of this corner
+set ::env(SIGNOFF_ROLE) $corner
+
+set build [setting BUILD build]
+set report_dir [setting REPORT_DIR $build/flat_timing]
+file mkdir $report_dir
+set report_file $report_dir/$mode.$corner.rpt
+set row_file $report_dir/$mode.$corner.row
+file delete $row_file
+set report [open $report_file w]
+
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+  puts $::report "FAIL $text"
+  puts "FAIL $text"
+}
+
+# the text a command prints, and its result
+proc capture {command} {
+  sta::redirect_string_begin
+  set code [catch {uplevel #0 $command} result]
+  set text [sta::redirect_string_end]
+  if {$code} { error "$command: $result" }
+  list $result $text
+}
+
+# long listings are cut, since the first lines name the cause
+proc section {title text {limit 100000}} {
+  set lines [split [string trimright $text] \n]
+  puts $::report "\n$title\n"
+  puts $::report [join [lrange $lines 0 [expr {$limit - 1}]] \n]
+  if {[llength $lines] > $limit} { puts $::report "([expr {[llength $lines] - $limit}] more lines)" }
+}
+
+# both levels, linked flat
+source flow/kit.tcl
+foreach library [dict get $corner_libs $corner] { read_liberty $library }
+set part_netlist [setting PART_NETLIST $build/bf_part/final.v]
+set top_netlist [setting TOP_NETLIST $build/bf_top/final.v]
+read_verilog $part_netlist
+read_verilog $top_netlist
+if {![link_design -no_black_boxes bf_top]} { error "bf_top does not link, see the warnings above" }
+
+set partitions {u_part0 u_part1 u_part2 u_part3}
+foreach name $partitions {
+  set instance [get_cells -quiet $name]
+  if {![llength $instance] || [get_property $instance ref_name] ne "bf_part" ||
+      ![get_property $instance is_hierarchical] || ![llength [get_cells -quiet $name/*]]} {
+    fail "$name is not an instance of the bf_part netlist"
+  }
+}
+
+# parasitics of the top and of each partition instance
+# NO_SPEF=1 times the netlists without wires, for netlists that have no extraction yet
+set with_spef [expr {[setting NO_SPEF 0] ne "1"}]
+if {$with_spef} {
+  set top_spef [setting TOP_SPEF $build/bf_top/final.spef]
+  set part_spef [setting PART_SPEF $build/bf_part/final.spef]
+  foreach file [list $top_spef $part_spef] {
+    if {![file readable $file]} { error "no parasitics: $file" }
+  }
+  # The top's file goes first. Read after a partition's, it replaces that partition's share of every
+  # net through a partition pin instead of joining it, and those drivers show as partly annotated.
+  read_spef $top_spef
+  foreach name $partitions { read_spef -path $name $part_spef }
+  lassign [capture {report_parasitic_annotation -report_unannotated}] result listing
+  set counts {}
+  set kind ""
+  set unannotated {}
+  set partial {}
+  set floating 0
+  foreach line [split $listing \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partly]} {
+      set kind [expr {$partly eq "" ? "unannotated" : "partial"}]
+      dict set counts $kind $count
+    } elseif {$kind eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend partial $name
+    } elseif {$kind eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      # a driver without loads (spare and clock-load cells, unused inputs) has no net to extract
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} { error "no pin $name in the parasitic annotation report" }
+      set loaded 0
+      set pins [$pin connected_pin_iterator]
+      while {[$pins has_next]} {
+        if {[$pins next] ne $pin} { set loaded 1 }
+      }
+      $pins finish
+      if {$loaded} { lappend unannotated $name } else { incr floating }
+    } elseif {$line ne "" && !($kind eq "partial" && [regexp {^  \S+$} $line])} {
+      error "cannot read the parasitic annotation report at '$line'"
+    }
+  }
+  if {[dict keys $counts] ne {unannotated partial} || [dict get $counts unannotated] != [llength $unannotated] + $floating ||
+      [dict get $counts partial] != [llength $partial]} {
+    error "the parasitic annotation report lists other drivers than it counts"
+  }
+  section "parasitic annotation" [format "%d drivers without parasitics, %d of them without loads\n%d drivers partly annotated" \
+    [dict get $counts unannotated] $floating [llength $partial]]
+  if {[llength $unannotated] || [llength $partial]} {
+    section "drivers with loads and without parasitics" [join [concat $unannotated $partial] \n] 60
+    fail "[llength $unannotated] loaded drivers without parasitics and [llength $partial] partly annotated"
+  }
+} else {
+  section "parasitic annotation" "none read (NO_SPEF=1)"
+}
+
+# The sdc's port budgets count from the mean clock arrival at the registers, which the sourced
+# clock arrival procedures measure only on propagated clocks, so they are told the tree is built.
+set ::clock_tree_built 1
+read_sdc [setting SDC sdc/bf_top.$mode.sdc]
+set_propagated_clock [all_clocks]
+
+lassign [capture {check_setup -verbose}] clean text
+section "check_setup" [expr {$clean ? "clean" : $text}]
+if {!$clean} { fail "check_setup reports unconstrained or unclocked logic" }
+
+# slack
+set endpoints [sta::endpoint_count]
+if {!$endpoints} { fail "no timing endpoints" }
+set figures {}
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  if {$worst >= 1e29} {
+    fail "no $check paths"
+    set worst 0
+  }
+  set worst [sta::time_sta_ui $worst]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set violators [sta::endpoint_violation_count $side]
+  if {$worst < 0} { fail [format "%s slack %.3f ns at %d endpoints" $check $worst $violators] }
+  lappend figures [format %.3f $worst] [format %.3f $total] $violators
+}
+lassign [capture {report_check_types -min_pulse_width -min_period -violators}] result text
+if {[string trim $text] ne ""} {
+  section "pulse width and period" $text 60
+  fail "pulse width or period violations"
+}
+
+set paths [setting PATHS 10]
+set options "-group_path_count $paths -endpoint_path_count 1 -sort_by_slack -digits 3"
+section "setup endpoints" [lindex [capture "report_checks -path_delay max $options -format end"] 1]
+section "hold endpoints" [lindex [capture "report_checks -path_delay min $options -format end"] 1]
+section "worst setup paths" [lindex [capture "report_checks -path_delay max $options -fields {slew cap fanout}"] 1]
+section "worst hold paths" [lindex [capture "report_checks -path_delay min $options -fields {slew cap fanout}"] 1]
+section "slew, capacitance and fanout" \
+  [lindex [capture {report_check_types -max_slew -max_capacitance -max_fanout -violators}] 1] 60
+
+lassign $figures setup_worst setup_total setup_violators hold_worst hold_total hold_violators
+set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
+set row [list $mode $corner $setup_worst $setup_total $hold_worst $hold_total $endpoints $setup_violators \
+  $hold_violators [expr {$with_spef ? "spef" : "none"}] $verdict]
+section "summary" $row
+close $report
+set stream [open $row_file w]
+puts $stream $row
+close $stream
+
+puts "$mode $corner: $row"
+if {[llength $failures]} {
+  puts "[llength $failures] flat timing checks failed in $mode at $corner, see $report_file"
+  exit 1
+}
