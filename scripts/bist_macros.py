@@ -103,7 +103,7 @@ def fail_bits(result):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="BIST result of every macro on the final netlist")
     parser.add_argument("--part-netlist", type=pathlib.Path, help="default final.v, else 1_synth.v of bf_part")
     parser.add_argument("--top-netlist", type=pathlib.Path, help="default final.v, else 1_synth.v of bf_top")
     parser.add_argument("--fault", default="u_part2", help="scope of the stuck-at-1 bit of the fault run")

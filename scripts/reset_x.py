@@ -27,7 +27,7 @@ def reset_check(level, part_netlist, top_netlist, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="four-state reset check of the final netlists")
     parser.add_argument("--level", choices=["bf_part", "bf_top", "both"], default="both")
     parser.add_argument("--part-netlist", type=pathlib.Path, help="default final.v, else 1_synth.v of bf_part")
     parser.add_argument("--top-netlist", type=pathlib.Path, help="default final.v, else 1_synth.v of bf_top")

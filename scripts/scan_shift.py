@@ -178,7 +178,7 @@ def shift(level, part_netlist, top_netlist, part_chains, top_chains, selected, f
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="scan shift simulation of the final netlists")
     parser.add_argument("--level", choices=["bf_part", "bf_top", "both"], default="both")
     parser.add_argument("--part-netlist", type=pathlib.Path, help="default final.v, else scan.v of bf_part")
     parser.add_argument("--top-netlist", type=pathlib.Path, help="default final.v, else scan.v of bf_top")
