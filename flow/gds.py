@@ -1,0 +1,360 @@
+import collections
+import json
+import os
+import re
+import sys
+import time
+
+import klayout.db as db
+
+level, build_root = sys.argv[1:3]
+partition = "bf_part"
+build_dir = os.path.join(build_root, level)
+definition = os.path.join(build_dir, "final.def")
+output = os.path.join(build_dir, "final.gds")
+started = time.time()
+
+
+def log(text):
+    print(f"{time.time() - started:7.1f} s  {text}", flush=True)
+
+
+def fail(text):
+    sys.exit(f"gds.py {level}: {text}")
+
+
+# views
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+cells_dir = os.path.join(kit, "libs.ref/sg13g2_stdcell")
+sram_dir = os.path.join(kit, "libs.ref/sg13g2_sram")
+klayout_tech = os.path.join(kit, "libs.tech/klayout/tech")
+sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+tech_lef = os.path.join(cells_dir, "lef/sg13g2_tech.lef")
+macro_lefs = [os.path.join(cells_dir, "lef/sg13g2_stdcell.lef"), os.path.join(sram_dir, f"lef/{sram}.lef")]
+macro_gds = [os.path.join(cells_dir, "gds/sg13g2_stdcell.gds"), os.path.join(sram_dir, f"gds/{sram}.gds")]
+if level != partition:
+    macro_lefs.append(os.path.join(build_root, partition, f"{partition}.lef"))
+    macro_gds.append(os.path.join(build_root, partition, "final.gds"))
+for path in [definition, tech_lef, *macro_lefs, *macro_gds]:
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+
+# macro classes, sizes and layers from the LEF, with the origin at the lower left as the GDS cells have it
+macros = {}
+for path in macro_lefs:
+    with open(path) as stream:
+        text = stream.read()
+    for name, body in re.findall(r"^[ \t]*MACRO[ \t]+(\S+)[ \t]*$(.*?)^[ \t]*END[ \t]+\1[ \t]*$", text, re.M | re.S):
+        kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M).group(1)
+        width, height = map(float, re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", body, re.M).groups())
+        origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)", body, re.M)
+        if origin and (float(origin.group(1)), float(origin.group(2))) != (0.0, 0.0):
+            fail(f"{path}: macro {name} has its origin at {origin.group(1)} {origin.group(2)}")
+        macros[name] = (kind, width, height, set(re.findall(r"^\s*LAYER\s+(\w+)", body, re.M)))
+
+# stream the DEF with each macro taken from its GDS
+log(f"reading {definition}")
+
+# kit and partition cells go into one library, to avoid the partition's kit cells coming in again as copies
+library = db.Layout()
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for path in macro_gds:
+    library.read(path, merge)
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(path) for path in [tech_lef, *macro_lefs]]
+config.map_file = os.path.join(klayout_tech, "sg13g2.map")
+config.read_lef_with_def = False
+config.macro_resolution_mode = 2
+config.macro_layouts = [library]
+config.produce_regions = False
+# via cells carry the level in their name, because the partition and the top stream vias of the same names
+via_prefix = f"{level}_via_"
+config.via_cellname_prefix = via_prefix
+
+layout = db.Layout()
+layout.read(definition, options)
+dbu = layout.dbu
+if [cell.name for cell in layout.top_cells()] != [level]:
+    fail(f"{definition}: top cells {[cell.name for cell in layout.top_cells()]}, expected {level}")
+top = layout.top_cell()
+
+# every placed master has its GDS
+ghosts = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell())
+if ghosts:
+    fail(f"{len(ghosts)} cells have no GDS: {' '.join(ghosts[:10])}")
+copies = sorted(cell.name for cell in layout.each_cell() if "$" in cell.name)
+if copies:
+    fail(f"cells taken in twice under new names: {' '.join(copies[:10])}")
+placed = collections.Counter()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if not name.startswith(via_prefix):
+        placed[name] += instance.size()
+unknown = sorted(name for name in placed if name not in macros)
+empty = sorted(name for name in placed if layout.cell(name).bbox().empty())
+if unknown or empty:
+    fail(f"placed cells without a LEF macro: {unknown[:10]}, with an empty GDS: {empty[:10]}")
+log(f"{sum(placed.values())} instances of {len(placed)} masters")
+
+# the partition's GDS outline matches its abstract, so that the instances sit where the top placed them
+if level != partition:
+    kind, width, height, layers = macros[partition]
+    box = layout.cell(partition).dbbox()
+    die = layout.cell(partition).dbbox_per_layer(layout.layer(189, 4))
+    if abs(die.width() - width) > 0.001 or abs(die.height() - height) > 0.001 or die.p1 != db.DPoint(0, 0):
+        fail(f"{partition} outline {die} in its GDS against {width} x {height} in its abstract")
+    log(f"{partition} GDS spans {box}")
+
+
+# vias: every via placed in the DEF's routing is in the GDS. A LEF that does not load, such as one found
+# relative to the DEF's folder, drops them with no more than a warning.
+def via_names(definition):
+    names = set()
+    with open(tech_lef) as stream:
+        for line in stream:
+            match = re.match(r"\s*VIA\s+(\S+)", line, re.IGNORECASE)
+            if match:
+                names.add(match.group(1))
+    with open(definition) as stream:
+        inside = False
+        for line in stream:
+            if line.startswith("VIAS"):
+                inside = True
+            elif line.startswith("END VIAS"):
+                break
+            elif inside and line.strip().startswith("- "):
+                names.add(line.split()[1])
+    return names
+
+
+# Stacked vias follow each other without a point between them, so every token that names a via is
+# counted, times its DO and BY array size.
+def routed_vias(path):
+    names = via_names(path)
+    counts = collections.Counter()
+    section = None
+    statement = []
+    with open(path) as stream:
+        for line in stream:
+            word = line.split(maxsplit=1)[0] if line.strip() else ""
+            if word in ("NETS", "SPECIALNETS"):
+                section = word
+                continue
+            if word == "END" and section:
+                section = None
+                continue
+            if not section:
+                continue
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            tokens = " ".join(statement).split()
+            for index, token in enumerate(tokens):
+                if token not in names or index == 1:
+                    continue
+                size = 1
+                if tokens[index + 1:index + 2] == ["DO"] and tokens[index + 3:index + 4] == ["BY"]:
+                    size = int(tokens[index + 2]) * int(tokens[index + 4])
+                counts[token] += size
+            statement = []
+    return counts
+
+
+expected = routed_vias(definition)
+streamed = collections.Counter()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(via_prefix):
+        streamed[name[len(via_prefix):]] += instance.size()
+        if instance.cell.bbox().empty():
+            fail(f"via {name} is empty")
+lost = {name: (count, streamed[name]) for name, count in expected.items() if streamed[name] != count}
+extra = {name: count for name, count in streamed.items() if name not in expected}
+if lost or extra:
+    fail(f"vias differ between the DEF and the GDS (DEF, GDS): {dict(list(lost.items())[:8])} {extra}")
+log(f"{sum(expected.values())} vias of {len(expected)} kinds")
+
+# fill rules, the kit's defaults with its technology values over them
+with open(os.path.join(klayout_tech, "drc/rule_decks/sg13g2_tech_default.json")) as stream:
+    rules = json.load(stream)["drc_rules"]
+with open(os.path.join(kit, "libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json")) as stream:
+    rules.update(json.load(stream)["drc_rules"])
+
+
+def micron(value):
+    return int(round(value / dbu))
+
+
+def keepout(layer, sized=0.0, band=False):
+    return (layer, micron(sized), band)
+
+
+# each fill layer with its shapes (largest first, each with the gap to its neighbours), the least spacing
+# between fill shapes and the shapes to keep away from. The small metal shapes run along the routing direction
+# to reach between routes. The partition's layers stop at TopMetal1, because the top runs its TopMetal2
+# straps over it.
+trans = (26, 0)
+metal_layers = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+fills = [
+    ("Activ", (1, 22), [(rules["AFil_size_x"], rules["AFil_size_y"], rules["AFil_space"]),
+                        (1.8, 1.8, rules["AFil_space"])], rules["AFil_space"], [
+        keepout((1, 0), rules["AFil_c1"]), keepout((1, 20), rules["AFil_c1"]),
+        keepout((6, 0), rules["AFil_c"]), keepout((5, 0), rules["AFil_c"]),
+        keepout((31, 0), rules["AFil_d"], True), keepout((32, 0), rules["AFil_d"], True),
+        keepout(trans, rules["AFil_e"]), keepout((46, 21), rules["AFil_i"], True), keepout((1, 23))]),
+    ("GatPoly", (5, 22), [(rules["GFil_size_x"], rules["GFil_size_y"], 1.2), (2.0, 1.4, 1.2)], 1.2, [
+        *[keepout(layer, rules["GFil_d"]) for layer in [(1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0)]],
+        keepout((31, 0), rules["GFil_e"], True), keepout((32, 0), rules["GFil_e"], True),
+        keepout(trans, rules["GFil_f"]), keepout((5, 23))]),
+]
+with open(tech_lef) as stream:
+    technology = stream.read()
+directions = {name: re.findall(r"DIRECTION\s+(\w+)", body)
+              for name, body in re.findall(r"^LAYER\s+(\w+)\s*$(.*?)^END\s+\1\s*$", technology, re.M | re.S)}
+for name, number in metal_layers:
+    # fill shapes keep the same 0.42 from each other as from metal (MnFil.b of the kit's maximal deck)
+    gap = rules["MFil_c"]
+    stages = [(rules["MFil_size_x"], rules["MFil_size_y"], gap), (2.0, 2.0, gap), (rules["MFil_a2"], 1.0, gap),
+              (2.0, 1.0, gap), (1.0, 1.0, gap)]
+    if directions[name] == ["VERTICAL"]:
+        stages = [(height, width, gap) for width, height, gap in stages]
+    fills.append((name, (number, 22), stages, gap, [
+        keepout((number, 0), rules["MFil_c"]), keepout((number, 2), rules["MFil_c"]),
+        keepout((number, 22), rules["MFil_space"]), keepout(trans, rules["MFil_d"]),
+        keepout((number, 23)), keepout((number, 24)), keepout((160, 0))]))
+for name, number, prefix in [("TopMetal1", 126, "TM1Fil"), ("TopMetal2", 134, "TM2Fil")]:
+    if name == "TopMetal2" and level == partition:
+        continue
+    # the kit's own filler keeps 3.05 rather than exactly 3.0 between its TopMetal fill shapes
+    gap = rules[f"{prefix}_space"] + 0.05
+    stages = [(rules[f"{prefix}_size_x"], rules[f"{prefix}_size_y"], gap), (5.0, 5.0, gap)]
+    fills.append((name, (number, 22), stages, gap, [
+        keepout((number, 0), rules[f"{prefix}_c"]), keepout((number, 2), rules[f"{prefix}_c"]),
+        keepout((number, 22), rules[f"{prefix}_space"]), keepout(trans, rules[f"{prefix}_d"]),
+        keepout((number, 23)), keepout((number, 24)), keepout((160, 0))]))
+
+# outlines: fill keeps out of blocks, and Activ and GatPoly fill out of every cell as well
+die = db.Region(top.shapes(layout.layer(189, 4))).bbox()
+if die.empty():
+    fail("the DEF has no die area")
+cell_layer = layout.layer()
+block_layers = {}
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(via_prefix):
+        continue
+    if instance.is_complex() or instance.size() != 1:
+        fail(f"{name} is placed with a magnification or as an array")
+    kind, width, height, layers = macros[name]
+    if kind == "BLOCK" and name not in block_layers:
+        block_layers[name] = layout.layer()
+    outline = db.Box(0, 0, micron(width), micron(height)).transformed(instance.trans)
+    if kind == "BLOCK":
+        # the SRAM's wells reach 0.225 past its LEF outline
+        top.shapes(block_layers[name]).insert(outline + instance.bbox())
+    else:
+        top.shapes(cell_layer).insert(outline)
+block_indexes = {name: layout.cell(name).cell_index() for name in block_layers}
+
+container = layout.create_cell(f"{level}_fill")
+top.insert(db.CellInstArray(container.cell_index(), db.Trans()))
+tile_size = micron(200.0)
+columns = (die.width() + tile_size - 1) // tile_size
+rows = (die.height() + tile_size - 1) // tile_size
+
+for name, layer, stages, spacing, keepouts in fills:
+    # metal fill may cover a block on the layers its LEF leaves free (Metal5 over the SRAM, TopMetal2 over
+    # the partition), where the block's own shapes are kept away from
+    covered = [block for block in block_layers
+               if name not in ("Activ", "GatPoly") and name not in macros[block][3]]
+
+    # each fill shape has a footprint half a spacing wider all round, so footprints that do not overlap keep
+    # the fill spacing, even across tiles, and the keep-outs shrink by that half
+    half = micron(spacing / 2)
+    patterns = []
+    for width, height, gap in stages:
+        pattern = layout.create_cell(f"{level}_fill_{name}_{width:g}x{height:g}")
+        pattern.shapes(layout.layer(*layer)).insert(db.Box(0, 0, micron(width), micron(height)))
+        footprint = db.Box(-half, -half, micron(width) + half, micron(height) + half)
+        patterns.append((pattern.cell_index(), footprint, db.Vector(micron(width + gap), 0),
+                         db.Vector(0, micron(height + gap))))
+
+    # a micron more at the die edge, because the top's wires reach into the partition's pins there
+    margin = max(micron(spacing), *(size for layer_info, size, band in keepouts))
+    edge = margin + micron(1.0) - half
+    inside = db.Region(die.enlarged(-edge, -edge))
+    sources = []
+    for (number, datatype), size, band in keepouts:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            skipped = [block_indexes[block] for block in block_indexes if block not in covered]
+            if (number, datatype) == layer:
+                skipped.append(container.cell_index())
+            sources.append((index, max(size - half, 0), band, skipped))
+    outlines = [(block_layers[block], margin - half) for block in block_layers if block not in covered]
+    if name in ("Activ", "GatPoly"):
+        outlines.append((cell_layer, 0))
+
+    for column in range(columns):
+        for row in range(rows):
+            tile = db.Box(die.left + column * tile_size, die.bottom + row * tile_size,
+                          min(die.right, die.left + (column + 1) * tile_size),
+                          min(die.top, die.bottom + (row + 1) * tile_size))
+            search = tile.enlarged(margin + 1, margin + 1)
+            free = db.Region(tile) & inside
+            for index, size in outlines:
+                free -= db.Region(top.begin_shapes_rec_touching(index, search)).sized(size)
+            if free.is_empty():
+                continue
+
+            # only shapes near the free area matter, and clipping them first keeps the sizing cheap
+            zone = free.sized(margin + micron(1.0))
+            for index, size, band, skipped in sources:
+                shapes = top.begin_shapes_rec_touching(index, search)
+                shapes.unselect_cells(skipped)
+                region = (db.Region(shapes) & zone).merged()
+                if band:
+                    free -= region.sized(size) - region.sized(-size)
+                else:
+                    free -= region.sized(size) if size else region
+
+            for pattern, footprint, row_step, column_step in patterns:
+                if free.is_empty():
+                    break
+                remaining = db.Region()
+                container.fill_region(free, pattern, footprint, row_step, column_step, None, remaining,
+                                      db.Vector(), None)
+                free = remaining
+    log(f"{name} filled")
+
+# fill report
+grid = micron(float(re.search(r"^\s*MANUFACTURINGGRID\s+(\S+)", technology, re.M).group(1)))
+counts = collections.Counter()
+for instance in container.each_inst():
+    counts[instance.cell.name] += instance.size()
+    steps = [instance.a, instance.b] if instance.is_regular_array() else []
+    for vector in [instance.trans.disp, *steps]:
+        if vector.x % grid or vector.y % grid:
+            fail(f"{instance.cell.name} placed off the manufacturing grid at {vector.to_dtype(dbu)}")
+for name, layer, stages, spacing, keepouts in fills:
+    area = 0.0
+    shapes = 0
+    for width, height, gap in stages:
+        count = counts[f"{level}_fill_{name}_{width:g}x{height:g}"]
+        shapes += count
+        area += count * width * height
+    share = area / (die.width() * die.height() * dbu * dbu)
+    log(f"{name:10} {shapes:8d} fill shapes, {share * 100:5.1f} % of the die")
+
+layout.delete_layer(cell_layer)
+for index in block_layers.values():
+    layout.delete_layer(index)
+for cell in layout.top_cells():
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+layout.write(output)
+log(f"wrote {output}")
