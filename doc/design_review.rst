@@ -20,7 +20,7 @@ the plan against the requirements.
      - In shift mode a 0 shifted into a reset synchronizer's second stage asserts the core reset and clears every register mid-shift.
      - blocks sign-off
      - ``bf_reset_sync`` passes its pin through a kit mux in test mode, and its flops are left off the chains.
-     - scan shift simulation through every chain (not built yet)
+     - ``scripts/scan_shift.py`` through every chain with 0101 and walking-one patterns (partition final netlist: pass, 4 x 766; top: pass on the placed and tree netlists, not yet on the final one)
    * - R2
      - A BIST start in mid-load or mid-compute breaks the A_BIST_EN rule and drops beats and pixels silently.
      - blocks a requirement
@@ -35,7 +35,7 @@ the plan against the requirements.
      - The ``aclk`` offset behind ``clk`` at the pins is never timed, which hides a hold miss.
      - costs margin
      - The integration notes give the offset per corner, and the ``func`` and ``bist`` constraints apply it as early and late source latency.
-     - top sign-off timing in ``func`` and ``bist`` (not run yet)
+     - source latency in ``sdc/bf_top.func.sdc`` and ``bist``; top sign-off timing and ``scripts/flat_timing.tcl`` on the routed top (run top-1)
    * - R5
      - The latency table counted the sample read one cycle short, and a reset in mid-compute fired the latency assertion.
      - costs margin
@@ -65,7 +65,7 @@ the plan against the requirements.
      - IR drop judged at the workload's average power is judged below beamforming power.
      - blocks a requirement
      - The workload prints the compute window, and the locked limits take power in that window.
-     - power and ir checks of both levels (not run yet)
+     - power and ir checks of both levels (partition: 80.3 mW, 0.055% drop in its own sign-off run; the top waits for its routed run)
    * - R11
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
@@ -75,22 +75,22 @@ the plan against the requirements.
      - A 220 um spine has too few north-south tracks.
      - costs schedule
      - The spine is 320 um wide, with Metal4 kept for through buses.
-     - global route of the top (not run yet)
+     - global route of the top (run top-1: overflow 185,268, mostly load-bus nets over the partitions; open)
    * - R13
      - One clock leaf per SRAM is impossible, and zero skew makes every SRAM input a hold repair.
      - costs margin
      - Each macro's clock pins are on their own branch about 0.4 ns early.
-     - clock tree run record (not run yet)
+     - clock-tree records (run partition-1: banks 0.34 to 0.43 ns ahead, 684 hold buffers; run top-1: pixel banks 0.08 to 0.37 ns ahead, open)
    * - R14
      - A sum tree at the spine's centre puts the south row's sums and the total on the spine's busiest cut.
      - blocks sign-off
      - A row adder beside each row's pin window, and the north row's sum travels south to the final adder.
-     - the 26-cycle assertion, and the top's global route (not run yet)
+     - the 26-cycle assertion (pass in every bench run) and the top's global route (run top-1, open)
    * - R15
      - A 200 um spare-cell grid leaves cells more than 150 um from a group.
      - blocks a checklist target
      - A grid of at most 140 um with at least three rows of groups in the band.
-     - spare-distance script on the final layouts (not built yet)
+     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.7 um straight, 131.0 um Manhattan in the placed partition)
    * - N1
      - One reset asserted asynchronously corrupts the other domain, for example the shadow loads while the register file clears.
      - blocks a requirement

@@ -42,7 +42,7 @@ while not layers.at_end():
 view.max_hier()
 view.zoom_fit()
 
-width = 2400
+width = 1200
 box = layout.top_cell().dbbox()
 height = int(width * box.height() / box.width())
 view.zoom_box(box)

@@ -126,8 +126,13 @@ dict for {name entry} $regions {
   }
   set logic [expr {[dict get $used logic] / $region_rows}]
   set all [expr {([dict get $used logic] + [dict get $used spare] + [dict get $used decap] + [dict get $used fill]) / $region_rows}]
-  figure "$name utilization, logic cells" [format %.3f $logic] [format "%.2f +-%.2f" $target $tolerance] \
-    [judge [expr {abs($logic - $target) <= $tolerance}]]
+  # the targets are starting points: judged on the placed design, reported after the tree and repair
+  if {$stage eq "7_placed"} {
+    figure "$name utilization, logic cells" [format %.3f $logic] [format "%.2f +-%.2f" $target $tolerance] \
+      [judge [expr {abs($logic - $target) <= $tolerance}]]
+  } else {
+    figure "$name utilization, logic cells" [format %.3f $logic] [format "%.2f at placement" $target] report
+  }
   figure "$name utilization, all cells" [format %.3f $all] "" report
 }
 

@@ -7,45 +7,47 @@ pixels, compounds up to 16 plane-wave angles into the tile and streams it out.
 It is hardened as four partitions (`bf_part`, eight channels each) and a top
 (`bf_top`) with 20 SRAM macros.
 
-![bf_top placed](runs/img/bf_top_placed.png)
+![bf_part routed](runs/img/bf_part_routed.png)
 
-The top after placement (run placement-2): the four partitions as abstracts,
-the spine between them, the pixel SRAMs and the I/O strip along the south.
+The partition after routing and fill (run partition-1): sample banks along the
+north and south edges, the logic band between them, pins on the east edge.
 
 ## Targets
 
-Figures come from commit `c79515d` and later, run names as in `runs/runs.rst`.
-The design is not signed off: the flow ends at placement, and no whole
-`signoff run` has been made.
+Figures name the run that gave them (`runs/runs.rst`). The design is not signed
+off. Both levels have been through the whole flow once; the partition misses
+setup by 1.3 ns after routing, and the top's global route does not converge.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 8.333 ns at the slow corner | placed setup: worst slack +0.318 ns (bf_part), -0.003 ns (bf_top), ideal clocks; target at placement -0.42 ns | placement-2 |
+| core clock, bf_part | 8.333 ns at the slow corner, all modes | setup -1.317 ns in func and bist, +2.685 ns in shift; hold +0.047 ns (fast corner) | partition sign-off run, partition-1 |
+| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | routed timing in the top's sign-off run | top-1 |
 | cycles per angle | at most 10,266 | 10,266 | bench run workload |
-| cells, bf_part | estimate 17,000, ceiling 34,000 | 32,590 after synthesis | placement-1 |
-| cells, bf_top | estimate 13,000, ceiling 26,000 | 13,575 after synthesis | placement-1 |
-| partition utilization | 53% | 53.2% in the logic band | placement-1 |
-| top utilization | 52% | 31.6% spine, 43.0% I/O strip (open) | placement-1 |
-| outline | about 1.6:1, long edge south | 3,561.12 x 2,392.74 um, 1.49:1 (open) | placement-1 |
-| coverage | 90% of lines and branches | 99.4% and 99.2% | signoff coverage, bf_top |
-| mutants | 85% of 30, 70% of 20 in control | bf_top 93% and 95%, bf_part 87% and 75% | signoff mutants |
-| IR drop at beamforming power | 0.64% partition, 0.96% top | estimate at placement: bf_part 0.60%, bf_top 0.09% without the partitions' current | ir-1 |
-| hold, DRC, LVS, antenna, fill, decap, spare cells | clean, as in the checklist | not run | |
-| BIST on the final netlist | every macro passes | RTL only (bench runs bist_mode, bist_reg, bist_fault) | |
-
+| cells, bf_part | estimate 17,000, ceiling 34,000 | 32,590 after synthesis, 40,005 placed with scan, tree, repair and spares | partition-1 |
+| cells, bf_top | estimate 13,000, ceiling 26,000 | 13,732 after synthesis | top-1 |
+| partition utilization | 53% | 53.3% in the logic band at placement | partition-1 (checklist) |
+| top utilization | 52% | 37.8% spine, 44.7% I/O strip (open) | top-1 (checklist) |
+| outline | about 1.6:1, long edge south | 3,561.12 x 2,506.14 um, 1.42:1 (open) | top-1 |
+| coverage | 90% of lines and branches | 99.6% and 99.0% (bf_part) | partition sign-off run |
+| mutants | 26 of 30, 14 of 20 in control | bf_part 86.7% and 75.0% | partition sign-off run |
+| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.055% | partition sign-off run |
+| spare cells | about 2%, within 150 um of every cell | bf_part 1.85%, worst 92.7 um straight, 131.0 um Manhattan | partition-1 |
+| decap | at least half of the free row area | 25,306 decap cells in the partition | partition-1 |
+| fill density | the kit's rules | bf_part: Activ 38.2%, Metal1 to Metal5 38.8 to 52.5%, TopMetal1 38.3% | partition-1 |
+| scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top | partition-1, top-1 |
+| BIST on the final netlist | every macro passes | all 20 pass, faults found where injected (partition final netlist in the synthesized top) | bist-macros |
 
 ## Status
 
-RTL, testbench, reference model, constraints and the flow through placement
-are in place at full size with `LANES = 2`. Both levels are placed on the
-planned floorplan within the placed-timing target. Open items are listed with their figures in
-`signoff/pending`. The largest are the partition's cell count (nearly twice the
-estimate, which makes the die 1.49:1 instead of 1.6:1), the top's utilization
-below 52%, and everything from the clock tree on: scan insertion, clock trees,
-routing, fill, GDS, IR drop and the whole sign-off run. The floorplan check
-(`make check-floorplan`) fails on the top's utilization for that reason.
+RTL is frozen at commit `c9e5f82` (``LANES = 2``), together with the pin-order
+files `flow/bf_part.pins` and `flow/bf_top.pins`. From here an RTL change
+needs a reason from a report, a review or a failing test, written in its commit
+and run record.
 
-The RTL is not frozen.
+Open items stand with their figures in `signoff/pending`. The largest are the
+top's routing congestion, the partition's setup after routing, slew and
+capacitance at the sample banks' inputs, the top's utilization and the outline's
+aspect ratio.
 
 ## Repository
 
@@ -65,14 +67,18 @@ The RTL is not frozen.
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout and the IHP SG13G2
-kit in `$PDK_ROOT/ihp-sg13g2`. Python 3 runs the model.
+kit in `$PDK_ROOT/ihp-sg13g2`. Python 3 runs the model. OpenRCX reads the IHP SG13G2
+extraction rules of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) at run time.
 
 ## Test command
 
     make ci
 
-runs the model's self-checks, `signoff run --only lock,design,bench` at both
-levels, the flow of `bf_part` through global placement with its checks, the
-floorplan check and `signoff run --early` on both levels. `.ci/run` calls it.
-`make signoff` rebuilds every level and runs the whole sign-off. It takes
-hours and runs outside CI.
+runs the model's self-checks, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the flow of `bf_part` through placement with its constraint,
+layout, floorplan and scan-chain checks, and `signoff run --early` on both
+levels. `.ci/run` calls it.
+`make signoff` rebuilds every level to GDS, runs the whole sign-off at both
+levels and the project's own checks (`make own-checks`: scan shift, four-state
+reset, BIST per macro, flat timing, checklist). It takes hours and runs outside
+CI. `make handoff` builds the hand-off views that the integration notes list.
