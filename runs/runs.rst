@@ -2,9 +2,10 @@ Runs
 ====
 
 Every flow run that decided something. Slack is at the slow corner
-(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, with ideal clocks and
-placement parasitics. Hold before the clock tree is shown for the record only.
-Overflow and DRC are blank until global and detailed routing run.
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Up to placement-2
+clocks are ideal and parasitics estimated, and hold before the clock tree is
+shown for the record only. From partition-1 on, slack is the sign-off run's,
+on its own extraction, and hold is the worst over both corners.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,27 @@ Overflow and DRC are blank until global and detailed routing run.
      - 13,575
      - 3,561.12 x 2,392.74
 
+   * - ``partition-1``
+     - bf_part
+     - final (ECO after routing)
+     - -1.317
+     - -18.2
+     - +0.047
+     - 4
+     - 0 (router); 9,759 sign-off rule markers
+     - 32,590
+     - 1,600.32 x 1,047.06
+   * - ``top-1``
+     - bf_top
+     - detailed route, one iteration
+     - see record
+     - see record
+     - see record
+     - 185,268
+     - see record
+     - 13,732
+     - 3,561.12 x 2,506.14
+
 Records:
 
 * ``synthesis-1.rst``: first synthesis of both levels, cell counts and the
@@ -90,3 +112,7 @@ Records:
 * ``ir-1.rst``: static IR drop on the placed databases with estimated activity.
 * ``placement-2.rst``: setup repair before legalization and a partition timing
   view without clock insertion arcs.
+* ``partition-1.rst``: the partition through scan, clock tree, routing, ECO,
+  GDS and its first whole sign-off run.
+* ``top-1.rst``: the top through scan, clock trees and a first route that does
+  not converge.

@@ -5,10 +5,12 @@ related_clocks = [["clk", "aclk"]]
 # the partition's views: the hand-off set from its routed layout, or another set by -D
 [vars]
 partition_views = "build/bf_part"
+# the database that is judged: final, or an earlier stage while working
+stage = "final"
 
 [files]
 synth = "build/bf_top/1_synth.v"
-odb = "build/bf_top/final.odb"
+odb = "build/bf_top/$stage.odb"
 gds = "build/bf_top/final.gds"
 
 [[macro]]
@@ -56,3 +58,33 @@ input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# register map and AXI4-Lite subset, as the interface specification gives them
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]",
+         "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "responses are OKAY or SLVERR only, and no register has a bit at these read-data positions"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot", "s_axi_awprot", "s_axi_wstrb", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
+         "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+         "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+         "s_axi_wdata[31]"]
+reason = "protection and strobes are ignored, and no writable register has a bit above 15"
+
+# the asynchronous resets enter their synchronizers; shift holds both released
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync_stage1"]
+modes = ["func", "bist"]
+reason = "rst_n is asynchronous and is released through bf_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_axi_reset.u_sync_stage1"]
+modes = ["func", "bist"]
+reason = "aresetn is asynchronous and is released through bf_reset_sync on aclk"
