@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 
 set mode $::env(MODE)
-open_checkpoint 6_global
+open_checkpoint 7_placed
 read_constraints sdc/$top.$mode.sdc
 
 if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock \
