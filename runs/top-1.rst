@@ -81,9 +81,64 @@ capacity against the broadcast load bus.
 Detailed route
 --------------
 
-Detailed routing was limited to one iteration so that the pass reaches a GDS.
-Its result is recorded in ``runs/runs.rst``. Timing repair on the extracted top
+Detailed routing was limited to two iterations (``-droute_end_iter 1``) so that
+the pass reaches a GDS. The first iteration ran 45 minutes on 8 threads and
+left 500,687 violations, the second 261,318; 131 nets break the antenna rule,
+and antenna repair waits for a clean route. Timing repair on the extracted top
 (``11_eco``) is skipped while the routing has not converged.
+
+Final figures
+-------------
+
+The final stage's own report (OpenRCX, both corners) reads -4.147 ns of setup
+(TNS -365 ns) and -1.126 ns of hold on this route. Flat timing across both
+levels (``make flat-timing``, both netlists and both SPEF files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - func, bist
+     - slow
+     - -4.147
+     - -526.4
+     - -1.126
+     - -387.5
+   * - func, bist
+     - fast
+     - +0.527
+     - 0
+     - -0.786
+     - -314.5
+   * - shift
+     - slow
+     - +1.951
+     - 0
+     - -1.426
+     - -604.1
+   * - shift
+     - fast
+     - +2.982
+     - 0
+     - -0.906
+     - -401.5
+
+The worst setup paths end at the compound path's pixel bank write registers and
+``pixel_first_reg``, over nets that detailed routing left open or detoured.
+Flat timing also shows what the top's own view hides: the core reset reaches
+the partitions' BIST address and collar registers 0.63 ns late for recovery,
+through the top's reset buffering and the partition's own.
+
+The checklist on the final top (``scripts/checklist.tcl``): die 3,561.12 x
+2,506.14 um (8.925 mm2, aspect 1.42), decap in 83.8% of the free row area,
+80 spare groups (1.71% of cell area), worst spare distance 93.9 um straight
+and 125.7 um Manhattan, all within target. Logic utilization after the trees
+and repairs is 44.7% in the spine and 51.1% in the I/O strip.
 
 Not done
 --------
