@@ -94,12 +94,12 @@ on its own extraction, and hold is the worst over both corners.
      - 1,600.32 x 1,047.06
    * - ``top-1``
      - bf_top
-     - detailed route, one iteration
-     - see record
-     - see record
-     - see record
+     - final (two detailed-route iterations)
+     - -5.372
+     - -534.4
+     - -1.571
      - 185,268
-     - see record
+     - 261,318 (router)
      - 13,732
      - 3,561.12 x 2,506.14
 

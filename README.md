@@ -16,25 +16,26 @@ north and south edges, the logic band between them, pins on the east edge.
 
 Figures name the run that gave them (`runs/runs.rst`). The design is not signed
 off. Both levels have been through the whole flow once; the partition misses
-setup by 1.3 ns after routing, and the top's global route does not converge.
+setup by 1.3 ns after routing, and the top's global route does not converge, so
+its routed figures describe an unfinished route.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock, bf_part | 8.333 ns at the slow corner, all modes | setup -1.317 ns in func and bist, +2.685 ns in shift; hold +0.047 ns (fast corner) | partition sign-off run, partition-1 |
-| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | routed timing in the top's sign-off run | top-1 |
+| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | setup -5.372 ns, hold -1.571 ns on a route left with 261,318 violations | top sign-off run, top-1 |
 | cycles per angle | at most 10,266 | 10,266 | bench run workload |
 | cells, bf_part | estimate 17,000, ceiling 34,000 | 32,590 after synthesis, 40,005 placed with scan, tree, repair and spares | partition-1 |
 | cells, bf_top | estimate 13,000, ceiling 26,000 | 13,732 after synthesis | top-1 |
 | partition utilization | 53% | 53.3% in the logic band at placement | partition-1 (checklist) |
-| top utilization | 52% | 37.8% spine, 44.7% I/O strip (open) | top-1 (checklist) |
+| top utilization | 52% | 37.1% spine, 45.2% I/O strip at placement (open) | top-1 (checklist) |
 | outline | about 1.6:1, long edge south | 3,561.12 x 2,506.14 um, 1.42:1 (open) | top-1 |
 | coverage | 90% of lines and branches | 99.6% and 99.0% (bf_part) | partition sign-off run |
 | mutants | 26 of 30, 14 of 20 in control | bf_part 86.7% and 75.0% | partition sign-off run |
 | IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.055% | partition sign-off run |
-| spare cells | about 2%, within 150 um of every cell | bf_part 1.85%, worst 92.7 um straight, 131.0 um Manhattan | partition-1 |
-| decap | at least half of the free row area | 25,306 decap cells in the partition | partition-1 |
+| spare cells | about 2%, within 150 um of every cell | bf_part 1.78%, worst 94.1 um straight, 132.9 um Manhattan; bf_top 1.71%, 93.9 and 125.7 um | partition-1, top-1 (checklist) |
+| decap | at least half of the free row area | bf_part 69.9%, bf_top 83.8% of the free row area | partition-1, top-1 (checklist) |
 | fill density | the kit's rules | bf_part: Activ 38.2%, Metal1 to Metal5 38.8 to 52.5%, TopMetal1 38.3% | partition-1 |
-| scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top | partition-1, top-1 |
+| scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top; every chain shifts on the final netlists | partition-1, top-1 (scan-shift) |
 | BIST on the final netlist | every macro passes | all 20 pass, faults found where injected (partition final netlist in the synthesized top) | bist-macros |
 
 ## Status
