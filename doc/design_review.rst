@@ -65,12 +65,12 @@ the plan against the requirements.
      - IR drop judged at the workload's average power is judged below beamforming power.
      - blocks a requirement
      - The workload prints the compute window, and the locked limits take power in that window.
-     - power and ir checks of both levels (partition: 80.3 mW, 0.055% drop in its own sign-off run; the top waits for its routed run)
+     - power and ir checks of both levels in their sign-off runs (partition 80.3 mW and 0.055%, top 0.85%; run partition-1, top-1)
    * - R11
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
      - TopMetal1 in the spine and at the die's east and west edges, and the partition fed where the top's TopMetal2 crosses its TopMetal1.
-     - IR run on the first floorplan (run ir-1: partition 0.60% estimated; the top's analysis draws no partition current through their pins, so the spine's grid is still unjudged)
+     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.055%, top 0.85% VDD and 0.84% VSS against 0.96% (top-1). The top's analysis draws only the top's own current, so the spine's TopMetal1 is still not judged with the partitions' current
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
