@@ -70,7 +70,7 @@ the plan against the requirements.
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
      - TopMetal1 in the spine and at the die's east and west edges, and the partition fed where the top's TopMetal2 crosses its TopMetal1.
-     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.055%, top 0.85% VDD and 0.84% VSS against 0.96% (top-1). The top's analysis draws only the top's own current, so the spine's TopMetal1 is still not judged with the partitions' current
+     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.055%, top 0.85% VDD and 0.84% VSS against 0.96% (top-1). How this analysis carries the partitions' current through the spine's TopMetal1 was not checked
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
