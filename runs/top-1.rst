@@ -140,6 +140,17 @@ The checklist on the final top (``scripts/checklist.tcl``): die 3,561.12 x
 and 125.7 um Manhattan, all within target. Logic utilization after the trees
 and repairs is 44.7% in the spine and 51.1% in the I/O strip.
 
+Sign-off run
+------------
+
+The top's whole sign-off run (``build/signoff/bf_top``) confirms the routing
+diagnosis: LVS finds 550,824 places where a top wire touches a partition's
+inner metal, because detailed routing followed the global routes over the
+partitions, and 81 shorts. The grid and IR checks pass (0.85% on VDD and 0.84%
+on VSS against 0.96%), as do the logic, bench, coverage, mutant, gate-level and
+equivalence checks. Setup misses by 5.372 ns and hold by 1.571 ns on this
+route. The figures and every open item stand in ``signoff/pending``.
+
 Not done
 --------
 
