@@ -36,7 +36,7 @@ its routed figures describe an unfinished route.
 | decap | at least half of the free row area | bf_part 69.9%, bf_top 83.8% of the free row area | partition-1, top-1 (checklist) |
 | fill density | the kit's rules | bf_part: Activ 38.2%, Metal1 to Metal5 38.8 to 52.5%, TopMetal1 38.3% | partition-1 |
 | scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top; every chain shifts on the final netlists | partition-1, top-1 (scan-shift) |
-| BIST on the final netlist | every macro passes | all 20 pass, faults found where injected (partition final netlist in the synthesized top) | bist-macros |
+| BIST on the final netlist | every macro passes | all 20 pass on the final netlists of both levels (BIST_FAIL 0); with faults in u_part2 and pixel bank 1 it reads 0x00020f00 | make bist-macros, top-1 |
 
 ## Status
 
