@@ -102,6 +102,15 @@ Sign-off's own extraction gives -1.317 ns in ``func`` and ``bist`` (63 of
 banks' ``A_DIN`` pins, 1.45 ns against 0.60) and 74 over the capacitance limit
 (the read-data registers driving the gather, up to 449 fF against 300).
 
+Stages kept across edits
+------------------------
+
+The global route, detailed route and ECO stages were kept across later script
+edits that leave the partition's result unchanged (decap rows that end at the
+row's edge, routing settings written out at their former values, antenna repair
+only on a clean route), and their keys were refreshed by hand instead of
+rerunning. A clean ``make`` runs them again from the committed scripts.
+
 Not done
 --------
 
