@@ -5,17 +5,18 @@ source [file join [file dirname [info script]] $level routing.tcl]
 open_checkpoint_corners 11_eco
 set block [ord::get_db_block]
 
-# parasitics of the routed layout, typical rules for every corner
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-
-# hand-off netlist without the cells that carry no signal
+# hand-off netlist without the cells that carry no signal, and the routed database
 set physical {}
 foreach name [concat $decap_cells $filler_cells] { lappend physical $name }
 write_verilog -remove_cells $physical $build_dir/final.v
 write_def $build_dir/final.def
 write_db $build_dir/final.odb
+
+# Extraction reorders each net's wire and drops the router's minimum-area patches, so the database and
+# DEF are written ahead of it.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
 
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
 read_flow_constraints
