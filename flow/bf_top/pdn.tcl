@@ -29,7 +29,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $grid_tm1_width -pitch $grid_t
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $grid_tm2_width -pitch $grid_tm2_pitch -offset $grid_tm2_offset \
   -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A via stack across the whole strap width blocks the Metal2 and Metal4 tracks under every TopMetal1
+# strap at each rail, and the straps cover most of the spine, so each stack is kept narrow.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $grid_rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # pixel banks: east-west straps across their upright Metal4 supply pins
