@@ -207,7 +207,7 @@ fills = [
         keepout((31, 0), rules["AFil_d"], True), keepout((32, 0), rules["AFil_d"], True),
         keepout(trans, rules["AFil_e"]), keepout((46, 21), rules["AFil_i"], True), keepout((1, 23))]),
     ("GatPoly", (5, 22), [(rules["GFil_size_x"], rules["GFil_size_y"], 1.2), (2.0, 1.4, 1.2)], 1.2, [
-        *[keepout(layer, rules["GFil_d"]) for layer in [(1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0)]],
+        *[keepout(layer, rules["GFil_d"]) for layer in [(1, 0), (1, 22), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0)]],
         keepout((31, 0), rules["GFil_e"], True), keepout((32, 0), rules["GFil_e"], True),
         keepout(trans, rules["GFil_f"]), keepout((5, 23))]),
 ]
