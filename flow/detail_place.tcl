@@ -10,10 +10,10 @@ set_dont_use [concat $dont_use_cells $delay_cells]
 
 # slew, capacitance and fanout of the placed nets
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # setup, before legalisation; hold waits for the clock tree
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_placed
 
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring

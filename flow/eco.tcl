@@ -54,7 +54,7 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 if {$violations > 0} {
-  repair_antennas -ratio_margin 20 -iterations 1
+  repair_antennas -ratio_margin 20 -iterations 3
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 }

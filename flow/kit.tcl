@@ -44,6 +44,20 @@ set tracks {
 }
 
 set signal_layers Metal1-Metal5
+
+# Wire parasitics for the estimates before extraction, in kohm and pF per um. The kit's LEF gives
+# about half the capacitance that OpenRCX extracts, so routed setup came out 2 ns below the placed
+# estimate. These are the correlated values that OpenROAD-flow-scripts keeps for this kit.
+set layer_rc {
+  Metal1 {8.54576e-03 1e-10}
+  Metal2 {2.53519e-03 1.69121e-04}
+  Metal3 {1.54329e-03 1.82832e-04}
+  Metal4 {6.31424e-04 1.66454e-04}
+  Metal5 {6.84051e-04 8.57431e-05}
+}
+set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+set wire_rc_signal {2.07259e-03 1.73072e-04}
+set wire_rc_clock {2.48603e-03 1.44812e-04}
 set power_nets {VDD VSS}
 
 # scan twins of the flops that synthesis maps to

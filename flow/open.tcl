@@ -64,9 +64,15 @@ proc count_cells {} {
 }
 
 proc set_layer_parasitics {} {
-  global wire_layers_signal wire_layers_clock
-  set_wire_rc -signal -layers $wire_layers_signal
-  set_wire_rc -clock -layers $wire_layers_clock
+  global layer_rc via_resistance wire_rc_signal wire_rc_clock
+  dict for {layer values} $layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+  }
+  dict for {via resistance} $via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+  set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
 }
 
 proc begin_report {name} {

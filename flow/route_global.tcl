@@ -12,6 +12,24 @@ set block [ord::get_db_block]
 
 if {[llength [info procs before_global_route]]} { before_global_route }
 
+# Metal2 and Metal3 carry most pin access, so they keep more of their tracks for detailed routing
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+# repair on the global routes' parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_routed
+repair_timing -hold -hold_margin $hold_margin_routed
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
 # Decap fills the row gaps before detailed routing, where its supply shapes are routed round, widest
 # cell first; what is left of a gap gets plain filler after routing. filler_placement cannot leave a
 # remainder, so the gaps are filled here.
@@ -70,14 +88,6 @@ foreach row [$block getRows] {
 global_connect
 puts "placed $decap_count decap cells"
 check_placement -verbose
-
-# Metal2 and Metal3 carry most pin access, so they keep more of their tracks for detailed routing
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_macro_extension 2
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # Antennas are repaired on the detailed routes: the incremental global route that repair_antennas
 # runs here stops on the few overflows that detailed routing clears.

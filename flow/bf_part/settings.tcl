@@ -41,9 +41,16 @@ set grid_metal5_offset 2.0
 # placement
 set place_routability 1
 set place_density 0.60
-set wire_layers_signal {Metal2 Metal3 Metal4}
-set wire_layers_clock {Metal4 Metal5}
 set max_displacement {400 100}
+
+# repair
+# placement estimates read routed nets short, so placement and the clock tree stage repair towards a
+# margin, and global route repairs again on its own parasitics
+set setup_margin_placed 0.5
+set setup_margin_routed 0.2
+set hold_margin_routed 0.03
+set slew_margin 20
+set cap_margin 20
 
 # timing
 set report_paths 10

@@ -14,8 +14,10 @@ set abc_load_ff 6.0
 # floorplan
 # the supply ring runs in this margin all round the core
 set ring_margin 20.16
-set spine_width 320.0
-set io_strip_rows 21
+# At 320 um the spine and an I/O strip of 21 rows overflowed global route by 26,795 (load bus and
+# pixel-bank read data), so both are widened
+set spine_width 400.0
+set io_strip_rows 30
 set pixel_halo 10.0
 set pixel_gap 20.0
 set row_gap_min 40.0
@@ -43,6 +45,7 @@ set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set grid_metal1_width 0.44
 set grid_tm1_width 10.0
 set grid_tm1_pitch 24.0
+set grid_rail_via_columns 2
 set grid_tm2_width 10.0
 set grid_tm2_pitch 30.0
 set grid_tm2_offset 5.0
@@ -58,9 +61,16 @@ set tap_length 10.0
 # placement
 set place_routability 0
 set place_density 0.52
-set wire_layers_signal {Metal2 Metal3 Metal4}
-set wire_layers_clock {Metal4 Metal5}
 set max_displacement {400 100}
+
+# repair
+# placement estimates read routed nets short, so placement and the clock tree stage repair towards a
+# margin, and global route repairs again on its own parasitics
+set setup_margin_placed 0.5
+set setup_margin_routed 0.2
+set hold_margin_routed 0.03
+set slew_margin 20
+set cap_margin 20
 
 # timing
 set report_paths 10
