@@ -52,6 +52,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 read_flow_constraints_propagated
 estimate_parasitics -placement
 
+# a gated tree with few sinks can end in a leaf spread over the band, whose slew breaks the limit
+repair_clock_nets -max_wire_length $clock_wire_length
+
 # tree nets that a branch may tap: the root and the nets that the tree's buffers drive, not those
 # behind a clock gate
 proc tree_taps {root_name} {
@@ -146,7 +149,57 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Each clock listed is delayed at its port by buffers until its registers' mean arrival, source latency
+# included, meets that of the reference clock's registers.
+proc mean_register_arrival {clock} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} continue
+    set pin "[$inst getName]/CLK"
+    if {$clock ni [lmap found [get_property [get_pins $pin] clocks] { get_name $found }]} continue
+    lappend arrivals [clock_arrival $pin]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set balance_report {}
+foreach {clock reference} $clock_balance {
+  set port [$block findBTerm $clock]
+  lassign [$port getFirstPinLocation] - px py
+  set start [mean_register_arrival $clock]
+  set goal [mean_register_arrival $reference]
+  set count 0
+  while {[mean_register_arrival $clock] < $goal - $clock_balance_tolerance && $count < $clock_balance_limit} {
+    set root [$port getNet]
+    set delayed [odb::dbNet_create $block ${clock}_balance_$count]
+    $delayed setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_balance_buffer] ${clock}_balance_buffer_$count]
+    $buffer setLocation $px [expr {$py + [ord::microns_to_dbu 20.0]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $delayed
+    incr count
+    estimate_parasitics -placement
+  }
+  lappend balance_report [list $clock $reference $start $goal [mean_register_arrival $clock] $count]
+}
+if {[llength $balance_report]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 begin_report clock_tree
+foreach entry $balance_report {
+  note [format "%s delayed by %d buffers at its port: register mean %.3f ns, now %.3f against %.3f of %s" \
+    [lindex $entry 0] [lindex $entry 5] [lindex $entry 2] [lindex $entry 4] [lindex $entry 3] [lindex $entry 1]]
+}
 foreach entry $branch_report {
   lassign $entry name tap register_arrival target registers
   set pins {}
@@ -158,9 +211,9 @@ foreach entry $branch_report {
 }
 report {report_clock_latency -include_internal_latency}
 
-# hold on every path, the shift paths into the scan flops among them, then setup
-repair_design
-repair_timing -setup -skip_last_gasp
+# setup, then hold on every path, the shift paths into the scan flops among them
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_placed
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -176,5 +229,18 @@ foreach corner {slow fast} {
 report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report {check_placement -verbose}
 report {report_design_area}
+
+# Hold again under the constraints of each mode listed, whose clocks reach their pins without the
+# functional offsets. Those constraints stay loaded only to the end of this stage.
+foreach mode $hold_modes {
+  read_constraints sdc/$top.$mode.sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  begin_report cts_hold_$mode
+  report {report_worst_slack -min -digits 3}
+}
 
 save_checkpoint 8_cts

@@ -34,6 +34,16 @@ proc port_net {block name} {
   return $net
 }
 
+# a flop has a clear unless its reset pin is tied off
+proc has_clear {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return [expr {[llength [[$reset getNet] getBTerms]] || [llength [[$reset getNet] getITerms]] > 1}]
+}
+
 # the flops of one chain in snake order through their strip
 proc snake_order {flops stripe} {
   set keyed {}
@@ -74,6 +84,19 @@ dict for {clock chains} $scan_chains {
     set first [expr {$strip * $count / $strips}]
     set last [expr {($strip + 1) * $count / $strips - 1}]
     set order [snake_order [lrange $flops $first $last] $stripe]
+
+    # A flop without a clear ends up at reset with an unknown value, which the chain would then show at
+    # scan_out, so the last flop with a clear is moved to the chain's end.
+    set ending [lindex $order end]
+    if {![has_clear $ending]} {
+      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if {[has_clear [lindex $order $index]]} break
+      }
+      if {$index < 0} { error "chain $chain has no flop with a clear" }
+      set moved [lindex $order $index]
+      set order [concat [lreplace $order $index $index] [list $moved]]
+      note "chain $chain ends on [$moved getName], which has a clear, in place of [$ending getName]"
+    }
 
     set previous [port_net $block "scan_in\[$chain\]"]
     set position 0

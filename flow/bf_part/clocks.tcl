@@ -3,6 +3,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
+set clock_wire_length 400
 
 # Each sample bank's clock pins get a branch of their own about 0.4 ns ahead of the registers around
 # the bank, which adds to the read path's margin and takes most of the hold repair off its inputs
@@ -13,6 +14,9 @@ set clock_branch_tolerance 0.08
 set sram_clock_lead 0.4
 
 set hold_margin 0.05
+set hold_modes {}
+
+set clock_balance {}
 
 proc clock_branch_pins {block} {
   global sram_master sram_clock_lead

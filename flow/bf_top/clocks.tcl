@@ -3,6 +3,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
+set clock_wire_length 400
 
 # Each pixel bank's clock pins get a branch about 0.4 ns ahead of the registers around the bank. Each
 # partition's clock pin gets a branch that leads the top's registers at its pin window by the
@@ -15,6 +16,14 @@ set clock_branch_tolerance 0.08
 set sram_clock_lead 0.4
 
 set hold_margin 0.05
+set hold_modes {shift}
+
+# The aclk tree is delayed at its port until its registers, with the divider's offset that the
+# constraints give as source latency, are clocked with the clk registers they exchange data with.
+set clock_balance {aclk clk}
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_tolerance 0.05
+set clock_balance_limit 30
 
 proc clock_branch_pins {block} {
   global sram_master sram_clock_lead partition partition_dir
