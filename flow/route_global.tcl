@@ -16,19 +16,24 @@ if {[llength [info procs before_global_route]]} { before_global_route }
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_macro_extension 2
+set_macro_extension $macro_extension
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
-# repair on the global routes' parasitics
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_routed
-repair_timing -hold -hold_margin $hold_margin_routed
-detailed_placement
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+# Repair on the global routes' parasitics, with the port budgets read again for the clock arrivals
+# that they give, then route again. Incremental routing stops on the few overflows that detailed
+# routing clears (GRT-0232), so the whole design is routed a second time.
+if {$route_repair} {
+  estimate_parasitics -global_routing
+  read_flow_constraints_propagated
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_routed
+  repair_timing -hold -hold_margin $hold_margin_routed
+  detailed_placement
+  global_connect
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+}
 
 # Decap fills the row gaps before detailed routing, where its supply shapes are routed round, widest
 # cell first; what is left of a gap gets plain filler after routing. filler_placement cannot leave a
@@ -94,6 +99,7 @@ check_placement -verbose
 check_placement -verbose
 
 estimate_parasitics -global_routing
+read_flow_constraints_propagated
 begin_report groute
 report {report_worst_slack -max -digits 3}
 report {report_worst_slack -min -digits 3}

@@ -86,11 +86,21 @@ dict for {clock chains} $scan_chains {
     set order [snake_order [lrange $flops $first $last] $stripe]
 
     # A flop without a clear ends up at reset with an unknown value, which the chain would then show at
-    # scan_out, so the last flop with a clear is moved to the chain's end.
+    # scan_out, so the chain's flop with a clear nearest to the last one is moved to its end.
     set ending [lindex $order end]
     if {![has_clear $ending]} {
-      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-        if {[has_clear [lindex $order $index]]} break
+      lassign [$ending getLocation] ex ey
+      set index -1
+      set nearest {}
+      for {set candidate 0} {$candidate < [llength $order] - 1} {incr candidate} {
+        set inst [lindex $order $candidate]
+        if {![has_clear $inst]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $ex) + abs($y - $ey)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set index $candidate
+        }
       }
       if {$index < 0} { error "chain $chain has no flop with a clear" }
       set moved [lindex $order $index]

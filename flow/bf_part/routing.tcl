@@ -1,5 +1,10 @@
 # share of each layer's tracks that global routing keeps back for detailed routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# gcells of blockage added round each macro
+set macro_extension 2
+
+# timing repair on the global routes
+set route_repair 1
 
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_keep_sites 3

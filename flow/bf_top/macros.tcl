@@ -98,7 +98,11 @@ dict for {adder pattern} $row_adder_patterns {
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
     lappend members $inst
+    # flops count at the size of the scan twins that replace them before placement
     set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+      set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   if {![llength $members]} { error "no instance matches $pattern for $adder" }

@@ -1,5 +1,12 @@
 # share of each layer's tracks that global routing keeps back for detailed routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# No blockage is added round the macros: the partitions' pins sit on their edges, and the pixel
+# banks' pins face the I/O strip, so an extension puts every pin in a blocked gcell.
+set macro_extension 0
+
+# No timing repair on the global routes: at the top it ran for over ten minutes without a pass,
+# so the top is repaired on its extracted layout only.
+set route_repair 0
 
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_keep_sites 3
@@ -7,8 +14,8 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
 # global routing's rip-up rounds, and detailed routing's last iteration
-set route_congestion_iterations 10
-set route_end_iteration 1
+set route_congestion_iterations 50
+set route_end_iteration 64
 
 # The partition's abstract has no antenna data, so nets that cross its edge can break the rule
 # unseen. Each partition input gets a diode beside its pin, and each gate that a partition output
@@ -50,5 +57,5 @@ proc before_global_route {} {
   puts "placed $count diodes at the partitions' pins"
 }
 
-# timing repair on the extracted layout waits for the routing to converge
-set eco_repair 0
+# timing repair on the extracted layout
+set eco_repair 1
