@@ -35,9 +35,10 @@ if {!$eco_repair} {
 foreach inst [$block getInsts] {
   if {[string match FILLER_* [$inst getName]]} { odb::dbInst_destroy $inst }
 }
+# small margins, since the final extraction and sign-off's own read the rerouted nets a little apart
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_last_gasp -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_connect
@@ -50,11 +51,11 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 if {$violations > 0} {
-  repair_antennas -ratio_margin 20 -iterations 3
+  repair_antennas -ratio_margin 20 -iterations [dict get $antenna_iterations eco]
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 }

@@ -13,7 +13,7 @@ set antenna_report $build_dir/reports/antenna.rpt
 set violations [check_antennas -report_file $antenna_report]
 set route_violations [detailed_route_num_drvs]
 if {$violations > 0 && $route_violations == 0} {
-  repair_antennas -ratio_margin 20 -iterations 5
+  repair_antennas -ratio_margin 20 -iterations [dict get $antenna_iterations route]
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set violations [check_antennas -report_file $antenna_report]
 }

@@ -11,6 +11,9 @@ set decap_keep_sites 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
+# rounds of antenna repair after detailed routing and after the ECO route
+set antenna_iterations {route 5 eco 3}
+
 # global routing's rip-up rounds, and detailed routing's last iteration
 set route_congestion_iterations 50
 set route_end_iteration 64

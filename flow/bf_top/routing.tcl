@@ -13,6 +13,10 @@ set decap_keep_sites 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
+# One round of antenna repair after each detailed route: a second round found no room for its
+# diodes beside the partitions' pin windows, where the pin diodes already stand (DPL-0036).
+set antenna_iterations {route 1 eco 1}
+
 # global routing's rip-up rounds, and detailed routing's last iteration
 set route_congestion_iterations 50
 set route_end_iteration 64
