@@ -378,10 +378,10 @@ and stays high, and ``bist_fail`` is the OR of the 20 fail bits.
 Floorplan
 ---------
 
-The die is planned at about 3,560 x 2,220 um, long edge south, with every pin on the south
-edge. The partitions form a 2 x 2 array: ``u_part0`` south-west and ``u_part2``
+The die was planned at about 3,560 x 2,220 um, long edge south, with every pin on the south
+edge. The outline that placement and routing gave is in the table below. The partitions form a 2 x 2 array: ``u_part0`` south-west and ``u_part2``
 north-west in R0, ``u_part1`` south-east and ``u_part3`` north-east in MY, so that
-each partition's pin edge faces the spine. A spine of top logic about 320 um
+each partition's pin edge faces the spine. A spine of top logic 400 um
 wide runs between the partition columns from the pixel band to the north edge.
 It carries the load, command, configuration and BIST buses north and holds a row
 adder beside each partition row's pin window. The pixel band along the south
@@ -423,14 +423,20 @@ Sizes and margins
      - cell area after synthesis and placement repair over 53% of the partition's width
      - 575 um at 32,590 cells (run placement-1)
    * - spine tracks
-     - 320 um on Metal2 and Metal4 at a pitch of 0.48 um
-     - about 1,330 raw, 800 usable
+     - 400 um on Metal2 and Metal4 at a pitch of 0.48 um
+     - about 1,660 raw, 1,000 usable
+   * - spine width
+     - 320 um overflowed global route by 26,795 at the load bus and the row adders (run top-2)
+     - 400 um
+   * - I/O strip
+     - 21 rows overflowed at the pixel banks' pins and the spine's foot (run top-2)
+     - 30 rows (113.4 um)
    * - die width
-     - two partitions of 1,600.32 um, the spine of 320.16 um and two edge margins of 20.16 um
-     - 3,561.12 um
+     - two partitions of 1,600.32 um, the spine and two edge margins of 20.16 um
+     - see the run record of the top
    * - die height
      - I/O strip, pixel band, two partition rows and the row gap
-     - 2,392.74 um (run placement-1)
+     - see the run record of the top
 
 
 Test
@@ -464,7 +470,9 @@ two flops of each ``bf_reset_sync`` are left off the chains.
 Flops are replaced by sg13g2_sdfrbpq_1 before the power grid is built and
 stitched by location after global placement. Each chain takes an equal share of
 its clock's flops, sorted by x, and runs through them in a snake of 20 um
-stripes. ``scan_chains.csv`` in each level's build folder lists every chain in
+stripes. A chain whose snake ends on a flop without a clear is closed instead
+on its flop with a clear nearest to that one, so that every ``scan_out`` is
+known after reset. ``scan_chains.csv`` in each level's build folder lists every chain in
 shift order.
 
 Clock trees
@@ -491,9 +499,16 @@ tapped from the tree net whose arrival best meets the branch's target.
 
 The early SRAM clock adds to the read path's margin and takes most of the hold
 repair off the macro's inputs. The partition branch clocks the registers on
-both sides of the boundary together. The ``aclk`` tree is built on its own and
-its arrival is reported against ``clk`` with the divider's offset as source
-latency.
+both sides of the boundary together. Tree nets longer than 400 um are buffered
+before the branches are tapped, because a gated tree with few sinks can
+otherwise end in one leaf spread across the logic band.
+
+The ``aclk`` tree is built on its own and then delayed at its port by a chain
+of sg13g2_buf_2 until the mean arrival at its registers, with the divider's
+offset as source latency, is within 0.05 ns of the mean arrival at the ``clk``
+registers. In ``shift`` both clock pins carry the test clock in phase, so the
+top repairs hold once more under the ``shift`` constraints after the
+functional repair.
 
 Spare cells, decap and filler
 -----------------------------
