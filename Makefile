@@ -110,12 +110,20 @@ $(BUILD)/%/keys/eco: $(BUILD)/%/10_route.odb $(BUILD)/%/keys/tools FORCE
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/11_eco.log $(OPENROAD) flow/eco.tcl
 
+# a repair round that routes again only the nets it touched, on parasitics extracted in a session
+# of their own
+$(BUILD)/%/keys/eco_round: $(BUILD)/%/11_eco.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/extract.tcl flow/corners.tcl \
+	  flow/$*/routing.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/12_eco.odb: $(BUILD)/%/keys/eco_round
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/12_eco.log $(OPENROAD) flow/eco_round.tcl
+
 # extraction, hand-off netlist, DEF and the final database
-$(BUILD)/%/keys/final: $(BUILD)/%/11_eco.odb $(BUILD)/%/keys/tools FORCE
+$(BUILD)/%/keys/final: $(BUILD)/%/12_eco.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/final.tcl flow/corners.tcl sdc/$*.func.sdc \
 	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/final.odb: $(BUILD)/%/keys/final
-	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/12_final.log $(OPENROAD) flow/final.tcl
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/13_final.log $(OPENROAD) flow/final.tcl
 $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.def: $(BUILD)/%/final.odb
 	@test -f $@
 
@@ -161,7 +169,7 @@ $(BUILD)/bf_top/keys/gds: $(BUILD)/bf_part/final.gds $(HANDOFF_VIEWS)
 $(BUILD)/%/keys/gds: $(BUILD)/%/final.def $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/gds.py
 $(BUILD)/%/final.gds: $(BUILD)/%/keys/gds
-	$(RUN) $(BUILD)/$*/logs/13_gds.log $(PYTHON_EXE) flow/gds.py $* $(BUILD)
+	$(RUN) $(BUILD)/$*/logs/14_gds.log $(PYTHON_EXE) flow/gds.py $* $(BUILD)
 
 # layout pictures, placed and routed
 $(BUILD)/bf_top/keys/image: $(PARTITION_VIEWS)
@@ -174,7 +182,7 @@ $(BUILD)/bf_top/keys/routed_image: $(HANDOFF_VIEWS)
 $(BUILD)/%/keys/routed_image: $(BUILD)/%/final.def $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/image.py
 $(BUILD)/%/routed.png: $(BUILD)/%/keys/routed_image
-	$(RUN) $(BUILD)/$*/logs/13_routed_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/final.def $@ $(KIT_LEFS) \
+	$(RUN) $(BUILD)/$*/logs/14_routed_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/final.def $@ $(KIT_LEFS) \
 	  $(if $(filter bf_top,$*),$(BUILD)/bf_part/bf_part.lef)
 
 # static IR drop on the placed databases with estimated activity
