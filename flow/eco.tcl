@@ -40,12 +40,24 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
-detailed_placement
+
+# Where the repair needs more room than the rows keep free beside the decap, the decap gives way and
+# is put back in the gaps that remain after legalisation.
+set decap_refilled 0
+if {[catch {detailed_placement} message]} {
+  puts "legalisation with the decap in place failed: $message"
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  detailed_placement
+  filler_placement -prefix DECAP_ $decap_cells
+  set decap_refilled 1
+}
 global_connect
 
 set rerouted 0
-# Detailed routing reads back its own off-grid jogs at pins as non-orthogonal wires (DRT-1010) and
-# stops, so every signal net is routed again along its guides.
+# Extraction in this session reordered the wires, which detailed routing cannot read back (DRT-1010),
+# so every signal net is routed again along its guides.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
@@ -64,6 +76,7 @@ filler_placement -prefix FILLER_ $filler_cells
 global_connect
 
 note "nets routed again: $rerouted"
+note "decap taken out and put back for the repair: $decap_refilled"
 note "antenna violations after the ECO route: $violations"
 report {check_placement -verbose}
 

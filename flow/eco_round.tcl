@@ -47,7 +47,19 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
-detailed_placement
+
+# Where the repair needs more room than the rows keep free beside the decap, the decap gives way and
+# is put back in the gaps that remain after legalisation.
+set decap_refilled 0
+if {[catch {detailed_placement} message]} {
+  puts "legalisation with the decap in place failed: $message"
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  detailed_placement
+  filler_placement -prefix DECAP_ $decap_cells
+  set decap_refilled 1
+}
 global_connect
 
 # nets on a cell that is new, resized or moved, and nets whose pins changed
@@ -88,6 +100,7 @@ filler_placement -prefix FILLER_ $filler_cells
 global_connect
 
 note "nets touched by the repair: [dict size $touched], of which routed before: $rerouted"
+note "decap taken out and put back for the repair: $decap_refilled"
 note "routing violations: [detailed_route_num_drvs]"
 note "antenna violations after the ECO route: $violations"
 report {check_placement -verbose}
