@@ -92,7 +92,7 @@ $(BUILD)/%/8_cts.odb: $(BUILD)/%/keys/cts
 
 # decap, global route and antenna diodes
 $(BUILD)/%/keys/groute: $(BUILD)/%/8_cts.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/route_global.tcl flow/corners.tcl flow/$*/routing.tcl \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/route_global.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl \
 	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/9_groute.odb: $(BUILD)/%/keys/groute
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/9_groute.log $(OPENROAD) flow/route_global.tcl
@@ -105,7 +105,7 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/keys/route
 
 # timing repair on the extracted layout and incremental routing
 $(BUILD)/%/keys/eco: $(BUILD)/%/10_route.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco.tcl flow/corners.tcl flow/$*/routing.tcl \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl \
 	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/11_eco.log $(OPENROAD) flow/eco.tcl
@@ -113,7 +113,7 @@ $(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
 # a repair round that routes again only the nets it touched, on parasitics extracted in a session
 # of their own
 $(BUILD)/%/keys/eco_round: $(BUILD)/%/11_eco.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/extract.tcl flow/corners.tcl \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/extract.tcl flow/decap.tcl flow/corners.tcl \
 	  flow/$*/routing.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/12_eco.odb: $(BUILD)/%/keys/eco_round
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/12_eco.log $(OPENROAD) flow/eco_round.tcl

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] $level routing.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 
 # Timing repair on the routed layout with its extracted parasitics, since placement estimates read
 # long routed nets short.
@@ -50,7 +51,7 @@ if {[catch {detailed_placement} message]} {
     if {[string match DECAP_* [$inst getName]]} { odb::dbInst_destroy $inst }
   }
   detailed_placement
-  filler_placement -prefix DECAP_ $decap_cells
+  fill_decap
   set decap_refilled 1
 }
 global_connect

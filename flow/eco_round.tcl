@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] $level routing.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 
 # A metal-and-placement ECO on the routed layout: only the nets whose cells or pins changed are
 # routed again, so the rest of the routing, and its timing, stays as it is.
@@ -57,7 +58,7 @@ if {[catch {detailed_placement} message]} {
     if {[string match DECAP_* [$inst getName]]} { odb::dbInst_destroy $inst }
   }
   detailed_placement
-  filler_placement -prefix DECAP_ $decap_cells
+  fill_decap
   set decap_refilled 1
 }
 global_connect
