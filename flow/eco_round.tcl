@@ -28,6 +28,12 @@ report {report_worst_slack -max -digits 3}
 report {report_worst_slack -min -digits 3}
 report {report_tns -digits 3}
 
+if {!$eco_repair} {
+  note "no repair at this level"
+  save_checkpoint 12_eco
+  exit
+}
+
 # cells and net connections before the repair
 set cells_before [dict create]
 foreach inst [$block getInsts] {

@@ -103,6 +103,27 @@ on its own extraction, and hold is the worst over both corners.
      - 13,732
      - 3,561.12 x 2,506.14
 
+   * - ``partition-2``
+     - bf_part
+     - final (ECO round after the ECO)
+     - +0.169
+     - 0.000
+     - +0.025
+     - 5
+     - 0 (router); 2 density markers at sign-off
+     - 32,590
+     - 1,600.32 x 1,047.06
+   * - ``top-2``
+     - bf_top
+     - global route (four trials)
+     - -2.781 (estimate)
+     - -389.7 (estimate)
+     - -0.21 (estimate)
+     - 185,268 to 512
+     -
+     - 13,732
+     - 3,640.80 x 2,540.16
+
 Records:
 
 * ``synthesis-1.rst``: first synthesis of both levels, cell counts and the
@@ -116,3 +137,7 @@ Records:
   GDS and its first whole sign-off run.
 * ``top-1.rst``: the top through scan, clock trees and a first route that does
   not converge.
+* ``partition-2.rst``: correlated wire estimates, repair margins, the final
+  stage's write order and an ECO round that reroutes only the nets it touched.
+* ``top-2.rst``: the cause of the top's global-route overflow, followed at
+  global route through four fixes.

@@ -61,5 +61,6 @@ proc before_global_route {} {
   puts "placed $count diodes at the partitions' pins"
 }
 
-# timing repair on the extracted layout
-set eco_repair 1
+# No timing repair on the extracted layout at the top: its repair did not fit beside the decap, and
+# after the decap gave way the incremental global route of the moved nets ran for over 20 minutes.
+set eco_repair 0
