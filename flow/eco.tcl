@@ -24,10 +24,9 @@ report {report_worst_slack -max -digits 3}
 report {report_worst_slack -min -digits 3}
 report {report_tns -digits 3}
 
-# A level whose detailed routing has not converged is passed on unrepaired, since repair cannot be
-# judged on its wiring
+# a level whose settings leave out the repair is passed on as routed
 if {!$eco_repair} {
-  note "no repair: the routing has not converged"
+  note "no repair at this level"
   save_checkpoint 11_eco
   exit
 }

@@ -1,0 +1,68 @@
+top-3: the top routed to convergence on the widened floorplan
+==============================================================
+
+The top was taken from its netlist (RTL at commit ``c9e5f82``) through the whole
+flow on the partition views of run partition-2 (``build/bf_part/views_cts`` for
+the flow, the final views for GDS and sign-off), with the flow at commit
+``cb075f3``. Figures are at the slow corner with 5% OCV and 0.25 ns setup
+uncertainty unless a line says otherwise.
+
+Floorplan
+---------
+
+With the 400 um spine and the 30-row I/O strip of run top-2 the die is
+3,640.80 x 2,540.16 um (9.248 mm2, aspect 1.43). The row-adder fences count
+their flops at scan size and stand at 18,242 um2 in 400 x 94.5 um each::
+
+    row0: 514 instances, 18242 um2, fenced in the spine from y 824.04 to 918.54
+    80 spare groups of 10 cells on a 140 um grid, 7693 um2 against 414204 um2 of cells (1.86%)
+
+Clock trees
+-----------
+
+The ``aclk`` tree is now delayed at its port until its registers meet the
+``clk`` registers, with the divider's offset counted as source latency::
+
+    aclk delayed by 18 buffers at its port: register mean 2.071 ns, now 3.854 against 3.872 of clk
+
+The ``clk`` registers arrive at about 3.5 ns. The partitions' branches arrive at
+1.28 to 1.49 ns against targets of 1.16 to 1.21 ns, so the partitions'
+registers are clocked up to 0.3 ns after the top's at their pin windows. The
+pixel banks' branches lead their registers by only 0.02 to 0.12 ns against the
+planned 0.4 ns: the taps near the banks arrive too late, and those further out
+come too late once their wire is counted. Hold repair placed 1,052 buffers
+under the functional constraints and 9 more under the shift constraints.
+
+Routing
+-------
+
+Global route ended with an overflow of 195 (run top-1: 185,268). Detailed
+routing converged in 12 iterations and 32 minutes at 8 threads, from 38,770
+violations after the first to none, and one round of antenna repair left 8
+antenna nets::
+
+    routing violations: 0
+    antenna violations after routing: 8
+
+Timing and the ECO
+------------------
+
+The extracted layout reads setup -4.863 ns, TNS -404.9 ns and hold -0.552 ns in
+the flow's report. The worst paths are the compound adds into the pixel banks'
+write registers (``pixel_sram[N].u_sram.wdata``), whose final sum crosses from
+the spine's foot to all four banks, up to about 1,400 um.
+
+An ECO on the extracted layout was tried. Repair took the estimate to -2.245 ns
+with 128 buffers, 217 resized cells and 495 hold buffers, but legalisation
+failed beside the decap (DPL-0036 on 1,751 instances). With the decap taken out
+and put back, the incremental global route of the moved nets was still running
+after 20 minutes in one thread and was stopped. In this run the top is passed
+to the final stage unrepaired, and its timing is open.
+
+Not settled here
+----------------
+
+- Setup and hold at the top, above.
+- The pixel banks' clock lead, above.
+- The top's ECO needs room that the decap fill does not leave: a wider keep-out
+  of free sites at the top, or a decap fill after the ECO, is the next step.
