@@ -34,8 +34,8 @@ the plan against the requirements.
    * - R4
      - The ``aclk`` offset behind ``clk`` at the pins is never timed, which hides a hold miss.
      - costs margin
-     - The integration notes give the offset per corner, and the ``func`` and ``bist`` constraints apply it as early and late source latency.
-     - source latency in ``sdc/bf_top.func.sdc`` and ``bist``; top sign-off timing and ``scripts/flat_timing.tcl`` on the routed top (run top-1)
+     - The integration notes give the offset per corner, and the ``func`` and ``bist`` constraints apply it as early and late source latency. The ``aclk`` tree is delayed at its port until its registers, offset included, meet the ``clk`` registers.
+     - source latency in ``sdc/bf_top.func.sdc`` and ``bist``; ``aclk`` balanced to 3.854 ns against 3.872 ns of ``clk`` (run top-3); top sign-off timing and ``scripts/flat_timing.tcl`` on the routed top (run top-3, timing open)
    * - R5
      - The latency table counted the sample read one cycle short, and a reset in mid-compute fired the latency assertion.
      - costs margin
@@ -74,18 +74,18 @@ the plan against the requirements.
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
-     - The spine is 320 um wide, with Metal4 kept for through buses.
-     - global route of the top (run top-1: overflow 185,268, mostly load-bus nets over the partitions; open)
+     - The spine is 320 um wide, with Metal4 kept for through buses. After global route overflowed it was widened to 400 um, and the I/O strip to 30 rows.
+     - global route of the top: overflow 185,268 (run top-1), whose main cause was the grid's via stacks under the spine's straps; 195 after the fixes of run top-2, and detailed routing converged (run top-3)
    * - R13
      - One clock leaf per SRAM is impossible, and zero skew makes every SRAM input a hold repair.
      - costs margin
      - Each macro's clock pins are on their own branch about 0.4 ns early.
-     - clock-tree records (run partition-1: banks 0.34 to 0.43 ns ahead, 684 hold buffers; run top-1: pixel banks 0.08 to 0.37 ns ahead, open)
+     - clock-tree records (run partition-2: banks 0.34 to 0.39 ns ahead, 623 hold buffers at the tree; run top-3: pixel banks only 0.02 to 0.12 ns ahead, open)
    * - R14
      - A sum tree at the spine's centre puts the south row's sums and the total on the spine's busiest cut.
      - blocks sign-off
      - A row adder beside each row's pin window, and the north row's sum travels south to the final adder.
-     - the 26-cycle assertion (pass in every bench run) and the top's global route (run top-1, open)
+     - the 26-cycle assertion (pass in every bench run) and the top's global route (run top-2: the last 512 overflows lay round the south row adder's fence; run top-3: 195, routed clean)
    * - R15
      - A 200 um spare-cell grid leaves cells more than 150 um from a group.
      - blocks a checklist target

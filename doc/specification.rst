@@ -433,10 +433,10 @@ Sizes and margins
      - 30 rows (113.4 um)
    * - die width
      - two partitions of 1,600.32 um, the spine and two edge margins of 20.16 um
-     - see the run record of the top
+     - 3,640.80 um
    * - die height
      - I/O strip, pixel band, two partition rows and the row gap
-     - see the run record of the top
+     - 2,540.16 um (run top-3)
 
 
 Test
@@ -453,7 +453,7 @@ two flops of each ``bf_reset_sync`` are left off the chains.
    * - Chains
      - Scan ports
      - Clock
-     - Flops (run route-1)
+     - Flops (runs partition-2 and top-3)
    * - partition chains 0 to 3, in each ``u_partN``
      - ``scan_in[4N+k]``, ``scan_out[4N+k]`` at the top
      - ``clk``

@@ -13,6 +13,15 @@ set_layer_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
+# A level whose settings leave out the repair is passed on as routed, and ahead of extraction,
+# which reorders the wires and drops the router's minimum-area patches.
+if {!$eco_repair} {
+  begin_report eco
+  note "no repair at this level"
+  save_checkpoint 11_eco
+  exit
+}
+
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build_dir/reports/eco_before.spef
@@ -23,13 +32,6 @@ begin_report eco
 report {report_worst_slack -max -digits 3}
 report {report_worst_slack -min -digits 3}
 report {report_tns -digits 3}
-
-# a level whose settings leave out the repair is passed on as routed
-if {!$eco_repair} {
-  note "no repair at this level"
-  save_checkpoint 11_eco
-  exit
-}
 
 # filler leaves room for the repair; decap stays
 foreach inst [$block getInsts] {

@@ -9,34 +9,35 @@ It is hardened as four partitions (`bf_part`, eight channels each) and a top
 
 ![bf_part routed](runs/img/bf_part_routed.png)
 
-The partition after routing and fill (run partition-1): sample banks along the
+The partition after routing and fill (run partition-2): sample banks along the
 north and south edges, the logic band between them, pins on the east edge.
 
 ## Targets
 
 Figures name the run that gave them (`runs/runs.rst`). The design is not signed
-off. Both levels have been through the whole flow once; the partition misses
-setup by 1.3 ns after routing, and the top's global route does not converge, so
-its routed figures describe an unfinished route.
+off. The partition meets timing in every mode and corner at sign-off and is
+left with two density markers, one spare tie net and four electrical pins. The
+top routes to convergence on the widened floorplan, but its timing is not
+closed (no ECO ran at the top in run top-3).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, bf_part | 8.333 ns at the slow corner, all modes | setup -1.317 ns in func and bist, +2.685 ns in shift; hold +0.047 ns (fast corner) | partition sign-off run, partition-1 |
-| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | setup -5.372 ns, hold -1.571 ns on a route left with 261,318 violations | top sign-off run, top-1 |
+| core clock, bf_part | 8.333 ns at the slow corner, all modes | setup +0.169 ns, hold +0.025 ns (worst over modes and corners) | partition sign-off run, partition-2 |
+| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | setup -5.802 ns (compound add into the pixel banks), hold -0.699 ns (partition sums into the row adders) | top sign-off run, top-3 |
 | cycles per angle | at most 10,266 | 10,266 | bench run workload |
-| cells, bf_part | estimate 17,000, ceiling 34,000 | 32,590 after synthesis, 40,005 placed with scan, tree, repair and spares | partition-1 |
-| cells, bf_top | estimate 13,000, ceiling 26,000 | 13,732 after synthesis | top-1 |
+| cells, bf_part | estimate 17,000, ceiling 34,000 | 32,590 after synthesis | partition-2 |
+| cells, bf_top | estimate 13,000, ceiling 26,000 | 13,732 after synthesis | top-3 |
 | partition utilization | 53% | 53.3% in the logic band at placement | partition-1 (checklist) |
-| top utilization | 52% | 37.1% spine, 45.2% I/O strip at placement (open) | top-1 (checklist) |
-| outline | about 1.6:1, long edge south | 3,561.12 x 2,506.14 um, 1.42:1 (open) | top-1 |
+| top utilization | 52% | TOP_UTIL | top-3 (checklist) |
+| outline | about 1.6:1, long edge south | 3,640.80 x 2,540.16 um, 1.43:1 (open) | top-3 |
 | coverage | 90% of lines and branches | 99.6% and 99.0% (bf_part) | partition sign-off run |
 | mutants | 26 of 30, 14 of 20 in control | bf_part 86.7% and 75.0% | partition sign-off run |
-| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.055% | partition sign-off run |
-| spare cells | about 2%, within 150 um of every cell | bf_part 1.78%, worst 94.1 um straight, 132.9 um Manhattan; bf_top 1.71%, 93.9 and 125.7 um | partition-1, top-1 (checklist) |
-| decap | at least half of the free row area | bf_part 69.9%, bf_top 83.8% of the free row area | partition-1, top-1 (checklist) |
-| fill density | the kit's rules | bf_part: Activ 38.2%, Metal1 to Metal5 38.8 to 52.5%, TopMetal1 38.3% | partition-1 |
-| scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top; every chain shifts on the final netlists | partition-1, top-1 (scan-shift) |
-| BIST on the final netlist | every macro passes | all 20 pass on the final netlists of both levels (BIST_FAIL 0); with faults in u_part2 and pixel bank 1 it reads 0x00020f00 | make bist-macros, top-1 |
+| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.033%; TOP_IR | partition-2, top-3 sign-off runs |
+| spare cells | about 2%, within 150 um of every cell | SPARES | partition-2, top-3 (checklist) |
+| decap | at least half of the free row area | DECAP | partition-2, top-3 (checklist) |
+| fill density | the kit's rules | bf_part: Activ 38.2%, GatPoly 21.4%, Metal1 38.9%, Metal2 34.7% (under 35%, open), Metal3 to Metal5 36.5 to 52.2%, TopMetal1 38.3% | partition-2 sign-off run |
+| scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top; SCAN | partition-2, top-3 (scan-shift) |
+| BIST on the final netlist | every macro passes | BIST | make bist-macros, top-3 |
 
 ## Status
 
@@ -46,8 +47,7 @@ needs a reason from a report, a review or a failing test, written in its commit
 and run record.
 
 Open items stand with their figures in `signoff/pending`. The largest are the
-top's routing congestion, the partition's setup after routing, slew and
-capacitance at the sample banks' inputs, the top's utilization and the outline's
+top's timing, slew and capacitance, the top's utilization and the outline's
 aspect ratio.
 
 ## Repository
