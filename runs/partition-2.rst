@@ -91,11 +91,12 @@ clear. Each chain now ends on its flop with a clear nearest to that register::
 Key refresh
 -----------
 
-Three script edits came while this run's later stages were built, each without
-an effect on the partition: the antenna rounds became a setting with the same
-values (5 and 3), the top's macro extension became a setting that keeps the
-partition's 2, and the ECO stages gained a decap fallback that runs only when
-legalisation fails, which it did not here. The stage keys of ``9_groute``,
-``10_route``, ``11_eco`` and ``12_eco`` were written again by hand for the edited
-scripts instead of routing the partition again. A clean ``make`` routes it
-again from the committed scripts.
+Several script edits came after this run's later stages were built, each for
+the top and without an effect on the partition: the antenna rounds and the
+macro extension became settings that keep the partition's values (5 and 3
+rounds, 2 gcells), the ECO stages gained a decap fallback that runs only when
+legalisation fails (it did not here), the decap fill moved into a procedure of
+its own, and both ECO stages gained an early exit for a level without repair.
+The stage keys of ``9_groute``, ``10_route``, ``11_eco`` and ``12_eco`` were
+written again by hand for the edited scripts instead of routing the partition
+again. A clean ``make`` routes it again from the committed scripts.

@@ -124,6 +124,17 @@ on its own extraction, and hold is the worst over both corners.
      - 13,732
      - 3,640.80 x 2,540.16
 
+   * - ``top-3``
+     - bf_top
+     - final (no repair after routing)
+     - -5.802
+     - -560.9
+     - -0.699
+     - 195
+     - 0 (router); sign-off DRC not finished
+     - 13,732
+     - 3,640.80 x 2,540.16
+
 Records:
 
 * ``synthesis-1.rst``: first synthesis of both levels, cell counts and the
@@ -141,3 +152,5 @@ Records:
   stage's write order and an ECO round that reroutes only the nets it touched.
 * ``top-2.rst``: the cause of the top's global-route overflow, followed at
   global route through four fixes.
+* ``top-3.rst``: the top routed to convergence on the widened floorplan, its
+  balanced ``aclk`` tree and an ECO that did not fit.

@@ -59,6 +59,36 @@ and put back, the incremental global route of the moved nets was still running
 after 20 minutes in one thread and was stopped. In this run the top is passed
 to the final stage unrepaired, and its timing is open.
 
+Sign-off and own checks
+-----------------------
+
+The sign-off of the top ran in two parts side by side: DRC alone
+(``--only drc``), and every other check with ``--record``. The second part
+gave 21 checks passed, among them routing (no rule marker), IR drop (0.909%
+VDD and 0.872% VSS against 0.96%), gatesim, equivalence, crossings, coverage
+(99.4% of lines, 99.2% of branches) and mutants (93.3%, 95.0% in control)::
+
+    setup/func/slow_1p08V_125C: -5.8017 ns, sum_q[15]_reg/Q to pixel_sram[0].u_sram.wdata[63]_reg/D; 248 of 10032 endpoints miss
+    hold/func/slow_1p08V_125C: -0.69855 ns, u_part2/ps_data[41] to u_sum_tree.row1_west[41]_reg/D; 199 of 10024 endpoints miss
+    nets: 8 nets break an antenna rule: ps_data[128] on Metal3 at hold14033/A (ratio 260.43, at most 200.00) ...
+    inside/bf_part: nothing shows that this macro is clean
+
+The hold misses lie where the partitions' sums enter the row adders: the top's
+tree and repair were built on the partition's clock-tree views, and its routed
+views differ. The last item of LVS waits for a partition that is signed off.
+The first sign-off attempt on this route found 7,386 Min_Area markers on
+Metal2, because the ECO stage saved the database after extracting it; that
+stage now saves a level without repair ahead of extraction, and the route was
+passed through the final stage again.
+
+The project's own checks on the final netlists (``make own-checks``): scan
+shift passes on all 20 chains, the four-state reset check passes at both levels
+(35 control bits at the top, 10 at the partition, known in all 400 cycles after
+release), and BIST passes on all 20 macros (fault run 0x00020f00). Flat timing
+fails with the top: setup -4.862 ns and hold -0.653 ns at the slow corner. The
+checklist passes: decap 89.3% of the free rows, spare cells 1.67% within
+105.9 um straight and 147.6 um Manhattan.
+
 Not settled here
 ----------------
 

@@ -1,6 +1,8 @@
 include = "signoff/bf_top.limits.toml"
 design = "designs/bf_top.json"
 related_clocks = [["clk", "aclk"]]
+# the top's die is five times the partition's, and its DRC decks take about that much longer
+patience = 5
 
 # the partition's views: the hand-off set from its routed layout, or another set by -D
 [vars]

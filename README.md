@@ -28,16 +28,16 @@ closed (no ECO ran at the top in run top-3).
 | cells, bf_part | estimate 17,000, ceiling 34,000 | 32,590 after synthesis | partition-2 |
 | cells, bf_top | estimate 13,000, ceiling 26,000 | 13,732 after synthesis | top-3 |
 | partition utilization | 53% | 53.3% in the logic band at placement | partition-1 (checklist) |
-| top utilization | 52% | TOP_UTIL | top-3 (checklist) |
+| top utilization | 52% | 27.4% spine, 40.3% I/O strip, 49.3% row-adder fences at placement (open: spine and strip widened for routing) | top-3 (checklist) |
 | outline | about 1.6:1, long edge south | 3,640.80 x 2,540.16 um, 1.43:1 (open) | top-3 |
-| coverage | 90% of lines and branches | 99.6% and 99.0% (bf_part) | partition sign-off run |
-| mutants | 26 of 30, 14 of 20 in control | bf_part 86.7% and 75.0% | partition sign-off run |
-| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.033%; TOP_IR | partition-2, top-3 sign-off runs |
-| spare cells | about 2%, within 150 um of every cell | SPARES | partition-2, top-3 (checklist) |
-| decap | at least half of the free row area | DECAP | partition-2, top-3 (checklist) |
+| coverage | 90% of lines and branches | bf_part 99.6% and 99.0%, bf_top 99.4% and 99.2% | partition-2 and top-3 sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control | bf_part 86.7% and 75.0%, bf_top 93.3% and 95.0% | partition-2 and top-3 sign-off runs |
+| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.033%; bf_top 0.909% VDD, 0.872% VSS | partition-2, top-3 sign-off runs |
+| spare cells | about 2%, within 150 um of every cell | bf_part 1.73%, worst 92.3 um straight, 130.5 um Manhattan; bf_top 1.67%, 105.9 and 147.6 um | partition-2, top-3 (checklist) |
+| decap | at least half of the free row area | bf_part 68.9%, bf_top 89.3% of the free row area | partition-2, top-3 (checklist) |
 | fill density | the kit's rules | bf_part: Activ 38.2%, GatPoly 21.4%, Metal1 38.9%, Metal2 34.7% (under 35%, open), Metal3 to Metal5 36.5 to 52.2%, TopMetal1 38.3% | partition-2 sign-off run |
-| scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top; SCAN | partition-2, top-3 (scan-shift) |
-| BIST on the final netlist | every macro passes | BIST | make bist-macros, top-3 |
+| scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top; every chain shifts on the final netlists | partition-2, top-3 (scan-shift) |
+| BIST on the final netlist | every macro passes | all 20 pass on the final netlists of both levels (BIST_FAIL 0); with faults in u_part2 and pixel bank 1 it reads 0x00020f00 | make bist-macros, top-3 |
 
 ## Status
 
