@@ -65,12 +65,12 @@ the plan against the requirements.
      - IR drop judged at the workload's average power is judged below beamforming power.
      - blocks a requirement
      - The workload prints the compute window, and the locked limits take power in that window.
-     - power and ir checks of both levels in their sign-off runs (partition 80.3 mW and 0.055%, top 0.85%; run partition-1, top-1)
+     - power and ir checks of both levels in their sign-off runs (partition 81.3 mW and 0.033%, run partition-2; top 365.6 mW and 0.909% VDD, run top-3)
    * - R11
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
      - TopMetal1 in the spine and at the die's east and west edges, and the partition fed where the top's TopMetal2 crosses its TopMetal1.
-     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.055%, top 0.85% VDD and 0.84% VSS against 0.96% (top-1). How this analysis carries the partitions' current through the spine's TopMetal1 was not checked
+     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-2), top 0.909% VDD and 0.872% VSS against 0.96% (top-3, with the rails joined to TopMetal1 by two-column via stacks). How this analysis carries the partitions' current through the spine's TopMetal1 was not checked
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
@@ -90,7 +90,7 @@ the plan against the requirements.
      - A 200 um spare-cell grid leaves cells more than 150 um from a group.
      - blocks a checklist target
      - A grid of at most 140 um with at least three rows of groups in the band.
-     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.7 um straight, 131.0 um Manhattan in the placed partition)
+     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-2, and 105.9 and 147.6 um at the top, run top-3)
    * - N1
      - One reset asserted asynchronously corrupts the other domain, for example the shadow loads while the register file clears.
      - blocks a requirement
