@@ -63,7 +63,9 @@ Sign-off and own checks
 -----------------------
 
 The sign-off of the top ran in two parts side by side: DRC alone
-(``--only drc``), and every other check with ``--record``. The second part
+(``--only drc``), and every other check with ``--record``. The DRC part had
+not finished when this record was written (started at 06:08, with the density
+deck and five of the extra decks still running at 06:35). The second part
 gave 21 checks passed, among them routing (no rule marker), IR drop (0.909%
 VDD and 0.872% VSS against 0.96%), gatesim, equivalence, crossings, coverage
 (99.4% of lines, 99.2% of branches) and mutants (93.3%, 95.0% in control)::
