@@ -92,20 +92,20 @@ $(BUILD)/%/8_cts.odb: $(BUILD)/%/keys/cts
 
 # decap, global route and antenna diodes
 $(BUILD)/%/keys/groute: $(BUILD)/%/8_cts.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/route_global.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/route_global.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl flow/ports.tcl \
 	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/9_groute.odb: $(BUILD)/%/keys/groute
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/9_groute.log $(OPENROAD) flow/route_global.tcl
 
 # detailed route, antenna repair and filler
 $(BUILD)/%/keys/route: $(BUILD)/%/9_groute.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/route_detail.tcl flow/$*/routing.tcl flow/$*/settings.tcl $(COMMON)
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/route_detail.tcl flow/$*/routing.tcl flow/ports.tcl flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/10_route.odb: $(BUILD)/%/keys/route
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/10_route.log $(OPENROAD) flow/route_detail.tcl
 
 # timing repair on the extracted layout and incremental routing
 $(BUILD)/%/keys/eco: $(BUILD)/%/10_route.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl flow/ports.tcl \
 	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/11_eco.log $(OPENROAD) flow/eco.tcl
@@ -114,13 +114,13 @@ $(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
 # of their own
 $(BUILD)/%/keys/eco_round: $(BUILD)/%/11_eco.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/extract.tcl flow/decap.tcl flow/corners.tcl \
-	  flow/$*/routing.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+	  flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/12_eco.odb: $(BUILD)/%/keys/eco_round
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/12_eco.log $(OPENROAD) flow/eco_round.tcl
 
 # extraction, hand-off netlist, DEF and the final database
 $(BUILD)/%/keys/final: $(BUILD)/%/12_eco.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/final.tcl flow/corners.tcl sdc/$*.func.sdc \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/final.tcl flow/corners.tcl flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc \
 	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/final.odb: $(BUILD)/%/keys/final
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/13_final.log $(OPENROAD) flow/final.tcl

@@ -10,16 +10,23 @@ proc fill_decap {} {
   # each gap keeps a few sites free for antenna diodes and later repairs
   set decap_keep [expr {$decap_keep_sites * [ord::microns_to_dbu $site_width]}]
   set occupied [dict create]
+  set covers {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
     # macros and tall cells cover every row they cross
-    if {[$box getDY] > [ord::microns_to_dbu [expr {$row_height + 0.01}]]} {
-      foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box yMin] >= [$box yMin] && [$row_box yMin] < [$box yMax]} {
-          dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax]]
-        }
+    if {[$box getDY] > [ord::microns_to_dbu [expr {$row_height + 0.01}]]} { lappend covers $box }
+  }
+  # A fence keeps its free sites for its own cells: decap there is no member, so legalisation moves it
+  # out, and a resized member found no room beside it (DPL-0017).
+  foreach region [$block getRegions] {
+    lappend covers {*}[$region getBoundaries]
+  }
+  foreach box $covers {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= [$box yMin] && [$row_box yMin] < [$box yMax]} {
+        dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax]]
       }
     }
   }

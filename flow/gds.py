@@ -195,8 +195,8 @@ def keepout(layer, sized=0.0, band=False):
 
 # each fill layer with its shapes (largest first, each with the gap to its neighbours), the least spacing
 # between fill shapes and the shapes to keep away from. The small metal shapes run along the routing direction
-# to reach between routes. The partition's layers stop at TopMetal1, because the top runs its TopMetal2
-# straps over it.
+# to reach between routes. The partition's pattern fill stops at TopMetal1, because the top runs its
+# TopMetal2 straps over it.
 trans = (26, 0)
 metal_layers = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
 fills = [
@@ -260,7 +260,36 @@ for instance in top.each_inst():
         top.shapes(cell_layer).insert(outline)
 block_indexes = {name: layout.cell(name).cell_index() for name in block_layers}
 
+tm2_fill = (134, 22)
+if level != partition:
+    straps = db.Region(top.begin_shapes_rec(layout.layer(134, 0)))
+    uncovered = db.Region(top.begin_shapes_rec(layout.layer(*tm2_fill))) - straps
+    if not uncovered.is_empty():
+        fail(f"partition TopMetal2 fill outside the top's straps at {uncovered.bbox().to_dtype(dbu)}")
+    log("partition TopMetal2 fill lies under the top's straps")
+
 container = layout.create_cell(f"{level}_fill")
+trimmed_layers = ("Metal2", "Metal3")
+longest = rules["MFil_a2"]
+
+
+# lines a fill space wide across a box, on one pitch from the die's origin, that cut fill into pieces
+# no longer than the kit's largest fill shape
+def cuts(box, length, gap):
+    pitch = micron(length + gap)
+    lines = db.Region()
+    for index in range(box.left // pitch, box.right // pitch + 1):
+        x = index * pitch + micron(length)
+        lines.insert(db.Box(x, box.bottom, x + micron(gap), box.top))
+    for index in range(box.bottom // pitch, box.top // pitch + 1):
+        y = index * pitch + micron(length)
+        lines.insert(db.Box(box.left, y, box.right, y + micron(gap)))
+    return lines
+
+
+# the deck's least fill width (MnFil.a1)
+minimum_half = micron(1.0 / 2)
+strip_area = collections.Counter()
 top.insert(db.CellInstArray(container.cell_index(), db.Trans()))
 tile_size = micron(200.0)
 columns = (die.width() + tile_size - 1) // tile_size
@@ -329,7 +358,55 @@ for name, layer, stages, spacing, keepouts in fills:
                 container.fill_region(free, pattern, footprint, row_step, column_step, None, remaining,
                                       db.Vector(), None)
                 free = remaining
+
+            # The fixed shapes leave room between routes of about a track or two. On Metal2 and Metal3,
+            # which came closest to their minimum density in the partition, that room is filled as it
+            # stands wherever it is at least the fill's minimum width.
+            if name in trimmed_layers and not free.is_empty():
+                strips = free.sized(-half) - cuts(tile, longest, spacing)
+                strips = strips.sized(-minimum_half).sized(minimum_half)
+                # Other than rectangles, a piece is cut into slabs along the routing direction, each
+                # slab kept a fill space from its neighbour.
+                vertical = directions[name] == ["VERTICAL"]
+                mode = db.Polygon.TD_vtrapezoids if vertical else db.Polygon.TD_htrapezoids
+                pieces = db.Region()
+                for polygon in strips.each():
+                    for part in ([polygon] if polygon.is_box() else polygon.decompose_trapezoids(mode)):
+                        box = part.bbox()
+                        if not polygon.is_box():
+                            box = box.enlarged(-half, 0) if vertical else box.enlarged(0, -half)
+                        if min(box.width(), box.height()) >= 2 * minimum_half:
+                            pieces.insert(box)
+                # Shrinking a region does not keep apart the pieces that a thin neck joined, so pieces
+                # closer than the fill spacing are left out.
+                strips = pieces - pieces.interacting(pieces.space_check(micron(spacing)).edges())
+                container.shapes(layout.layer(*layer)).insert(strips)
+                strip_area[name] += strips.area() * dbu * dbu
     log(f"{name} filled")
+
+# The partition has no TopMetal2 of its own, which leaves it under the kit's global TopMetal2 density.
+# Its fill there runs in stripes inside the band that the top's straps (10 um at a 15 um pitch, VDD and
+# VSS in turn) cover in both partition rows, which the top places 4.74 and 4.80 um below each multiple of
+# 15 um of the partition. At the top the stripes vanish under the straps, and the top's stream fails
+# where one does not.
+if level == partition:
+    stripe_pitch = 15.0
+    stripe_bottom = -4.27
+    stripe_height = 9.0
+    piece_pitch = rules["TM2Fil_a1"] + rules["TM2Fil_space"] + 0.05
+    inset = 5.0
+    stripes = db.Region()
+    bottom = stripe_bottom
+    while bottom < die.height() * dbu:
+        y0 = max(bottom, inset)
+        y1 = min(bottom + stripe_height, die.height() * dbu - inset)
+        left = inset
+        while y1 - y0 >= rules["TM2Fil_a"] and left + rules["TM2Fil_a1"] <= die.width() * dbu - inset:
+            stripes.insert(db.Box(micron(left), micron(y0), micron(left + rules["TM2Fil_a1"]), micron(y1)))
+            left += piece_pitch
+        bottom += stripe_pitch
+    container.shapes(layout.layer(*tm2_fill)).insert(stripes)
+    log(f"TopMetal2 {stripes.count():8d} fill pieces, {stripes.area() / die.area() * 100:5.1f} % of the die")
 
 # fill report
 grid = micron(float(re.search(r"^\s*MANUFACTURINGGRID\s+(\S+)", technology, re.M).group(1)))
@@ -340,6 +417,11 @@ for instance in container.each_inst():
     for vector in [instance.trans.disp, *steps]:
         if vector.x % grid or vector.y % grid:
             fail(f"{instance.cell.name} placed off the manufacturing grid at {vector.to_dtype(dbu)}")
+for layer_index in layout.layer_indexes():
+    for shape in container.shapes(layer_index).each():
+        for point in shape.polygon.each_point_hull():
+            if point.x % grid or point.y % grid:
+                fail(f"fill shape off the manufacturing grid at {point.to_dtype(dbu)}")
 for name, layer, stages, spacing, keepouts in fills:
     area = 0.0
     shapes = 0
@@ -347,6 +429,7 @@ for name, layer, stages, spacing, keepouts in fills:
         count = counts[f"{level}_fill_{name}_{width:g}x{height:g}"]
         shapes += count
         area += count * width * height
+    area += strip_area[name]
     share = area / (die.width() * die.height() * dbu * dbu)
     log(f"{name:10} {shapes:8d} fill shapes, {share * 100:5.1f} % of the die")
 

@@ -20,3 +20,12 @@ set route_end_iteration 64
 
 # timing repair on the extracted layout
 set eco_repair 1
+
+source [file join [file dirname [info script]] .. ports.tcl]
+
+# each port gets a buffer beside its pin, where the top's wire arrives, ahead of global routing
+proc before_global_route {} {
+  puts "buffered [buffer_ports_alone sg13g2_buf_4 {clk}] ports"
+  global_connect
+  detailed_placement
+}

@@ -27,11 +27,46 @@ set antenna_iterations {route 1 eco 1}
 set route_congestion_iterations 50
 set route_end_iteration 64
 
-# The partition's abstract has no antenna data, so nets that cross its edge can break the rule
-# unseen. Each partition input gets a diode beside its pin, and each gate that a partition output
-# drives gets one beside it, before global routing.
+# Setup repair at placement and after the clock tree strung chains of small buffers along some nets
+# (43 in a row between u_compound's bank select and pixel bank 3's write data, run top-5), which later
+# repair then works round. Chains of five or more are taken out before routing, and the ECO round
+# buffers those nets again on their extracted parasitics.
+proc buffer_chains {min_length} {
+  set next [dict create]
+  set fed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    if {![string match rebuffer* [$load getName]] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+    dict set next [$inst getName] [$load getName]
+    dict set fed [$load getName] 1
+  }
+  set names {}
+  foreach start [dict keys $next] {
+    if {[dict exists $fed $start]} continue
+    set chain [list $start]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= $min_length} { lappend names {*}$chain }
+  }
+  return $names
+}
+
+source [file join [file dirname [info script]] .. ports.tcl]
+
 proc before_global_route {} {
-  global partition
+  global partition clock_ports
+  set chained [buffer_chains 5]
+  if {[llength $chained]} { remove_buffers {*}$chained }
+  puts "removed [llength $chained] buffers in chains"
+  puts "buffered [buffer_ports_alone sg13g2_buf_4 $clock_ports] ports"
+
+  # The partition's abstract has no antenna data, so nets that cross its edge can break the rule
+  # unseen. Each partition input gets a diode beside its pin, and each gate that a partition output
+  # drives gets one beside it.
   set db [ord::get_db]
   set block [ord::get_db_block]
   set diode [$db findMaster sg13g2_antennanp]
@@ -67,9 +102,7 @@ proc before_global_route {} {
   puts "placed $count diodes at the partitions' pins"
 }
 
-# No timing repair on the extracted layout at the top. A full reroute after repair took over 20
-# minutes in global routing alone (run top-3). The ECO round repaired the top (run top-5), but its
-# legalisation failed beside the decap, and after the decap was put back, filler placement had not
-# finished the first row in 30 minutes.
+# No full reroute after repair at the top: it took over 20 minutes in global routing alone (run
+# top-3). The ECO round repairs the extracted layout and routes again only the nets it touched.
 set eco_repair 0
-set eco_round_repair 0
+set eco_round_repair 1

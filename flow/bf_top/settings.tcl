@@ -40,6 +40,8 @@ set pin_size {0.20 0.80}
 set pin_pitch 1.00
 set foot_sections {{samples low} {core clock} {samples high}}
 set pin_spine_gap 10.0
+# the clock ports, which get their tree and no port buffer
+set clock_ports {clk aclk}
 
 # power grid
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}

@@ -1,0 +1,32 @@
+# Every signal port gets a buffer of its own beside its pin, unless a buffer or delay cell alone
+# already meets it
+proc buffer_ports_alone {buffer clock_ports} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} continue
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+      if {$cell ne "" && [get_property $cell is_buffer]} { lappend buffers $iterm }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {![llength $loads] || ([llength $loads] == 1 && [llength $buffers] == 1)} continue
+      set where [list -load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+    } else {
+      if {![llength $drivers] || [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
+      if {[llength $buffers] == 1 && ![llength $loads]} continue
+      set where [list -net [get_nets [$net getName]]]
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $buffer {*}$where -location [list $x $y] -buffer_name port_buffer_$count \
+      -net_name port_net_$count
+    incr count
+  }
+  return $count
+}
