@@ -402,7 +402,8 @@ command and load inputs near the pin edge. No signal crosses a bank.
 
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals on Metal1 to Metal5 with its grid on TopMetal1
-and TopMetal2. Each supply rail is fed at six TopMetal2 taps, three on the north
+and TopMetal2. The pixel banks' Metal5 straps end at the bank's edge, where
+TopMetal1 straps cross them. Each supply rail is fed at six TopMetal2 taps, three on the north
 edge and three on the south, at one sixth, one half and five sixths of the
 width.
 
@@ -526,5 +527,32 @@ AOI, OAI, XOR and multiplexer cells, with their inputs tied low. Decap
 (sg13g2_decap_8 and sg13g2_decap_4) fills every row gap before detailed
 routing, less a few sites at the end of each gap that are kept for antenna
 diodes and repair buffers: three in the partition, and 30 at the top, whose rows
-are mostly free, which leaves decap in about 60% of its free row area. Plain
-filler takes the rest after routing.
+are mostly free, which leaves decap in about 60% of its free row area. The
+top's fences get no decap, so that their free sites stay for their own cells
+and the repair's. Plain filler takes the rest after routing.
+
+Ports and repair
+----------------
+
+Every signal port has a buffer of its own beside its pin (sg13g2_buf_4, placed
+before global routing) unless a buffer or delay cell alone already meets it. The
+clock ports are left to their trees. At the top, chains of five or more buffers
+that setup repair strung along one net are taken out before global routing.
+After routing, the top is repaired once on parasitics extracted from its
+layout: slew, capacitance, setup and hold, a buffer beside each SRAM pin past
+80% of its table's range, and a tie cell of its own for the pins that a split
+tie net leaves apart. Only the nets that the repair touched are routed again.
+The partition is routed again in full after its repair and then goes through
+the same round.
+
+Fill
+----
+
+Activ, GatPoly, Metal1 to Metal5 and TopMetal1 are filled in 200 um tiles of the
+GDS with the kit's fill shapes, largest first, each kept its fill spacing from
+the others and its keep-out from drawn shapes. On Metal2 and Metal3 what the
+shapes leave between routes is filled as it stands, in pieces of 1 to 5 um. The
+partition has no TopMetal2 of its own, since the top runs its straps over it,
+so its TopMetal2 fill lies in 9 um stripes where the top's straps cover it in
+both partition rows, and the top's GDS stage fails if a stripe is not covered.
+The top fills TopMetal2 between its straps.

@@ -207,8 +207,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set split_rerouted [retie_split_pins $split]
 note "macro pins buffered: [buffer_macro_pins]"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_last_gasp -setup_margin 0.05
+# a level may keep only the hold repair here, which adds short local nets alone
+if {![info exists eco_round_setup_repair]} { set eco_round_setup_repair 1 }
+if {$eco_round_setup_repair} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -skip_last_gasp -setup_margin 0.05
+}
 repair_timing -hold -hold_margin 0.03
 
 # Where the repair needs more room than the rows keep free beside the decap, the decap under the new
@@ -332,8 +336,26 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build_dir/reports/eco_round_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set violations [check_antennas -report_file $build_dir/reports/eco_round_antenna.rpt]
+# The incremental global route that repair_antennas runs marks its guides through crowded gcells, and
+# detailed routing then refuses every guide (DRT-0352), although its first pass over the same crowding
+# converged. The marks are taken off, as -allow_congestion intends.
+proc unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  return $count
+}
 if {$violations > 0} {
   repair_antennas -ratio_margin 20 -iterations 1
+  note "congested guides unmarked after antenna repair: [unmark_congested_guides]"
   detailed_route -output_drc $build_dir/reports/eco_round_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set violations [check_antennas -report_file $build_dir/reports/eco_round_antenna.rpt]
 }

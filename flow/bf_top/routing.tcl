@@ -106,3 +106,8 @@ proc before_global_route {} {
 # top-3). The ECO round repairs the extracted layout and routes again only the nets it touched.
 set eco_repair 0
 set eco_round_repair 1
+# With slew and setup repair the round touched 985 nets, and their incremental route through the
+# spine's taken tracks detoured: setup went from -1.01 ns before the round to -3.80 ns after it, with
+# 1.5 pF on a load-bus net to the north partitions and slews up to 11.7 ns (run top-6). The top keeps
+# the hold repair, the split tie nets and the SRAM pin buffers, which add short local nets only.
+set eco_round_setup_repair 0
