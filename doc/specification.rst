@@ -538,12 +538,14 @@ Every signal port has a buffer of its own beside its pin (sg13g2_buf_4, placed
 before global routing) unless a buffer or delay cell alone already meets it. The
 clock ports are left to their trees. At the top, chains of five or more buffers
 that setup repair strung along one net are taken out before global routing.
-After routing, the top is repaired once on parasitics extracted from its
-layout: slew, capacitance, setup and hold, a buffer beside each SRAM pin past
-80% of its table's range, and a tie cell of its own for the pins that a split
-tie net leaves apart. Only the nets that the repair touched are routed again.
-The partition is routed again in full after its repair and then goes through
-the same round.
+After routing, the partition is repaired on parasitics extracted from its
+layout (slew, capacitance, setup and hold) and routed again in full. A second
+round then repairs it once more and routes again only the nets that it touched.
+It also gives a buffer to each SRAM pin past 80% of its table's range, and a
+tie cell of its own to the pins that a split tie net leaves apart. At the top
+this round repairs hold only, besides the SRAM pins and tie nets, because long
+nets that its setup repair touched detoured through the spine when they were
+routed again (run top-6).
 
 Fill
 ----
