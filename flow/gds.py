@@ -382,6 +382,22 @@ for name, layer, stages, spacing, keepouts in fills:
                 strips = pieces - pieces.interacting(pieces.space_check(micron(spacing)).edges())
                 container.shapes(layout.layer(*layer)).insert(strips)
                 strip_area[name] += strips.area() * dbu * dbu
+    # The pieces are held to the kit's fill width and space against all of the layer's fill, and a piece
+    # that breaks either, or overlaps or touches another, is left out.
+    if name in trimmed_layers:
+        index = layout.layer(*layer)
+        pieces = db.Region(container.shapes(index))
+        pieces.merged_semantics = False
+        joined = pieces.merged().non_rectangles()
+        pieces -= pieces.interacting(joined)
+        pieces = pieces.rectangles()
+        every = db.Region(container.begin_shapes_rec(index)) - db.Region(container.shapes(index)) + pieces
+        every.min_coherence = True
+        markers = every.width_check(2 * minimum_half).edges() + every.space_check(micron(spacing)).edges()
+        pieces -= pieces.interacting(markers)
+        container.shapes(index).clear()
+        container.shapes(index).insert(pieces)
+        strip_area[name] = pieces.area() * dbu * dbu
     log(f"{name} filled")
 
 # The partition has no TopMetal2 of its own, which leaves it under the kit's global TopMetal2 density.
