@@ -20,7 +20,7 @@ the plan against the requirements.
      - In shift mode a 0 shifted into a reset synchronizer's second stage asserts the core reset and clears every register mid-shift.
      - blocks sign-off
      - ``bf_reset_sync`` passes its pin through a kit mux in test mode, and its flops are left off the chains.
-     - ``scripts/scan_shift.py`` through every chain with 0101 and walking-one patterns (partition final netlist: pass, 4 x 766; top: pass on the placed and tree netlists, not yet on the final one)
+     - ``scripts/scan_shift.py`` through every chain with 0101 and walking-one patterns on the final netlists (pass: 4 x 766 in the partition, 20 chains at the top, runs partition-4 and top-7)
    * - R2
      - A BIST start in mid-load or mid-compute breaks the A_BIST_EN rule and drops beats and pixels silently.
      - blocks a requirement
@@ -35,7 +35,7 @@ the plan against the requirements.
      - The ``aclk`` offset behind ``clk`` at the pins is never timed, which hides a hold miss.
      - costs margin
      - The integration notes give the offset per corner, and the ``func`` and ``bist`` constraints apply it as early and late source latency. The ``aclk`` tree is delayed at its port until its registers, offset included, meet the ``clk`` registers.
-     - source latency in ``sdc/bf_top.func.sdc`` and ``bist``; ``aclk`` balanced to 3.854 ns against 3.872 ns of ``clk`` (run top-3); top sign-off timing and ``scripts/flat_timing.tcl`` on the routed top (run top-3, timing open)
+     - source latency in ``sdc/bf_top.func.sdc`` and ``bist``; ``aclk`` balanced to 4.129 ns against 4.142 ns of ``clk`` (run top-7); top sign-off hold passes in every mode and corner, setup and ``scripts/flat_timing.tcl`` open (run top-7)
    * - R5
      - The latency table counted the sample read one cycle short, and a reset in mid-compute fired the latency assertion.
      - costs margin
@@ -65,32 +65,32 @@ the plan against the requirements.
      - IR drop judged at the workload's average power is judged below beamforming power.
      - blocks a requirement
      - The workload prints the compute window, and the locked limits take power in that window.
-     - power and ir checks of both levels in their sign-off runs (partition 81.3 mW and 0.033%, run partition-2; top 365.6 mW and 0.909% VDD, run top-3)
+     - power and ir checks of both levels in their sign-off runs (partition 81.3 mW and 0.033%, run partition-4; top 365.3 mW and 0.919%, run top-7)
    * - R11
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
      - TopMetal1 in the spine and at the die's east and west edges, and the partition fed where the top's TopMetal2 crosses its TopMetal1.
-     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-2), top 0.909% VDD and 0.872% VSS against 0.96% (top-3, with the rails joined to TopMetal1 by two-column via stacks). How this analysis carries the partitions' current through the spine's TopMetal1 was not checked
+     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.919% against 0.96% (top-7, with the rails joined to TopMetal1 by two-column via stacks). How this analysis carries the partitions' current through the spine's TopMetal1 was not checked
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
      - The spine is 320 um wide, with Metal4 kept for through buses. After global route overflowed it was widened to 400 um, and the I/O strip to 30 rows.
-     - global route of the top: overflow 185,268 (run top-1), whose main cause was the grid's via stacks under the spine's straps; 195 after the fixes of run top-2, and detailed routing converged (run top-3)
+     - global route of the top: overflow 185,268 (run top-1), whose main cause was the grid's via stacks under the spine's straps; 195 after the fixes of run top-2 (run top-3); 0 with less track held back, without detours (runs top-5 to top-7)
    * - R13
      - One clock leaf per SRAM is impossible, and zero skew makes every SRAM input a hold repair.
      - costs margin
      - Each macro's clock pins are on their own branch about 0.4 ns early.
-     - clock-tree records (run partition-2: banks 0.34 to 0.39 ns ahead, 623 hold buffers at the tree; run top-3: pixel banks only 0.02 to 0.12 ns ahead, open)
+     - clock-tree records (run partition-2: banks 0.34 to 0.39 ns ahead, 623 hold buffers at the tree; run top-7: pixel banks 0.04 to 0.13 ns after their registers, open)
    * - R14
      - A sum tree at the spine's centre puts the south row's sums and the total on the spine's busiest cut.
      - blocks sign-off
      - A row adder beside each row's pin window, and the north row's sum travels south to the final adder.
-     - the 26-cycle assertion (pass in every bench run) and the top's global route (run top-2: the last 512 overflows lay round the south row adder's fence; run top-3: 195, routed clean)
+     - the 26-cycle assertion (pass in every bench run) and the top's global route (run top-2: the last 512 overflows lay round the south row adder's fence; run top-3: 195, routed clean; runs top-5 to top-7: 0)
    * - R15
      - A 200 um spare-cell grid leaves cells more than 150 um from a group.
      - blocks a checklist target
      - A grid of at most 140 um with at least three rows of groups in the band.
-     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-2, and 105.9 and 147.6 um at the top, run top-3)
+     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-4; 112.1 and 156.3 um at the top, run top-7, open)
    * - N1
      - One reset asserted asynchronously corrupts the other domain, for example the shadow loads while the register file clears.
      - blocks a requirement

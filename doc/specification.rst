@@ -402,8 +402,7 @@ command and load inputs near the pin edge. No signal crosses a bank.
 
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals on Metal1 to Metal5 with its grid on TopMetal1
-and TopMetal2. The pixel banks' Metal5 straps end at the bank's edge, where
-TopMetal1 straps cross them. Each supply rail is fed at six TopMetal2 taps, three on the north
+and TopMetal2. Each supply rail is fed at six TopMetal2 taps, three on the north
 edge and three on the south, at one sixth, one half and five sixths of the
 width.
 

@@ -34,7 +34,11 @@ Partition-3 ended at 34.71% of Metal2 against the kit's global 35% (M2.j) and
   version kept pieces that only a thin neck had joined 0.29 um apart (M2Fil.b)
   and L-shaped pieces under the fill width at their corner (M2Fil.a1); a DRC
   run on a 400 x 300 um window of the logic band found both, and they are now
-  left out or cut into slabs. Metal2 fill went from 15.3% to 15.8% of the die.
+  left out or cut into slabs. The first whole sign-off run still found 99 Metal2
+  and 15 Metal3 fill markers under the fill width, where pieces overlapped, so
+  the GDS stage now holds every piece to the fill width and space against all of
+  the layer's fill and leaves out any piece that breaks them, overlaps or
+  touches another. Metal2 fill went from 15.3% to 15.8% of the die.
 - The partition has no TopMetal2 of its own. Its fill there lies in 9 um stripes
   of 10 um pieces inside the band that the top's 10 um straps cover in both
   partition rows (4.74 and 4.80 um below each multiple of 15 um of the
@@ -64,4 +68,31 @@ buffer, and routed 137 nets again with no violation and no antenna net.
 Sign-off
 --------
 
-SIGN-OFF-RESULTS
+The whole sign-off run (``--record``, on the GDS with the fill fix below) gave
+27 checks passed and one open: setup +0.247 ns and hold +0.019 ns over every
+mode and corner, electrical with every port buffered, LVS, IR (0.033%), power
+(81.29 mW), gatesim, equivalence, coverage (99.6% of lines, 99.0% of branches)
+and mutants (86.7%, 75.0% in control). The densities now meet the kit's rules
+(Metal2 35.24%, Metal3 36.99%, TopMetal2 45.21%). DRC is left with one marker::
+
+    rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (509.28, 611.69) in bf_part
+
+There a ``Via1_YY`` and a ``Via2_YX`` of one routed net stand 5 nm apart in x, and
+their Metal2 enclosures leave a notch of 0.205 um, which the router did not
+report.
+
+A first sign-off run of the same layout, before the fill fix, found the pieces
+of Metal2 and Metal3 fill under the fill width that the fill section describes
+(99 and 15 markers of the kit's extra rules), and failed electrical only on its
+pending row, which no longer had a failing item.
+
+.. image:: img/bf_part_routed.png
+   :width: 600
+
+Not settled here
+----------------
+
+- The Metal2 notch: a patch of Metal2 over it, or the net routed again, as an
+  ECO stage on the routed database. Either changes the partition's final
+  database and so its views, which calls for the top to be built again.
+- Metal2 density has 0.24 points of margin.

@@ -165,6 +165,36 @@ on its own extraction, and hold is the worst over both corners.
      - 0 (router); sign-off DRC not finished
      - 13,732
      - 3,640.80 x 2,540.16
+   * - ``partition-4``
+     - bf_part
+     - final, GDS, whole sign-off
+     - +0.247
+     - 0.000
+     - +0.019
+     - 0
+     - 0 (router); 1 Metal2 notch at sign-off
+     - 32,590
+     - 1,600.32 x 1,047.06
+   * - ``top-6``
+     - bf_top
+     - final (ECO round with setup repair)
+     - -1.365 (sign-off, before the round); -3.804 after it (flow's extraction)
+     - -19.5 (sign-off, before the round)
+     - -0.445 (sign-off, before the round)
+     - 0
+     - 0 (router)
+     - 13,732
+     - 3,640.80 x 2,540.16
+   * - ``top-7``
+     - bf_top
+     - final, GDS, whole sign-off
+     - -1.431
+     - -32.0
+     - +0.027
+     - 0
+     - 5 (router after the ECO round); sign-off DRC not finished
+     - 13,732
+     - 3,640.80 x 2,540.16
 
 Records:
 
@@ -190,3 +220,8 @@ Records:
   detours round the partitions that it showed.
 * ``top-5.rst``: global route without detours, an ECO round that did not finish,
   and the top's sign-off on its unrepaired route.
+* ``partition-4.rst``: port buffers and the fill that meets the kit's densities.
+* ``top-6.rst``: buffer chains out, port buffers in, and an ECO round whose
+  setup repair made the top worse.
+* ``top-7.rst``: the top on the partition with port buffers, with hold repair
+  after routing, and its sign-off.

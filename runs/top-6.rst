@@ -24,9 +24,9 @@ Changes from top-5
 - Decap stays out of the three fences. In top-5, decap in the fence rows was no
   member of the fence, so legalisation could not place it, and a resized flop in
   the final adder's fence found no room.
-- The pixel banks' Metal5 straps end at the bank's edge. Carried past it, they
-  met the rail via stack under the spine's first TopMetal1 strap beside pixel
-  bank 1, where two TopVia1 arrays overlapped (top-5's DRC)::
+- The pixel banks' Metal5 straps end at the bank's edge, against the TopVia1
+  arrays that overlapped beside pixel bank 1 in top-5's DRC (run top-7 found the
+  same markers there, so this was not their cause)::
 
       rule/M5.b: 2 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (1627.14, 317.14)
       rule/TV1.a: 2 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 um' at (1626.86, 279.90)

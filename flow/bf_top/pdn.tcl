@@ -34,9 +34,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $grid_tm2_width -pitch $grid_t
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $grid_rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# pixel banks: east-west straps across their upright Metal4 supply pins. The straps end at the bank's
-# edge: carried past it, they met the rail via stacks under the spine's first TopMetal1 strap, and the
-# two via arrays overlapped (TopVia1 width and space, Metal5 notch).
+# pixel banks: east-west straps across their upright Metal4 supply pins, ending at the bank's edge
 define_pdn_grid -name sram -macro -cells $sram_master
 add_pdn_stripe -grid sram -layer Metal5 -width $grid_metal5_width -pitch $grid_metal5_pitch \
   -offset $grid_metal5_offset
