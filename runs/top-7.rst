@@ -79,7 +79,10 @@ LVS both pass, and levels for the partition's PASS (partition-4 has one DRC
 marker).
 
 The DRC part (main and density decks, ``-j 6``) had not finished when this
-record was written; each deck ran on one core. Its back-end deck had ended::
+record was written; each deck ran on one core. Its front-end deck was stopped
+by the kernel for lack of memory at 12 GB while the own checks and the other
+sign-off part shared the machine, and its density deck was still running. The
+back-end deck had ended::
 
     M2.b 4, M5.b 2, TV1.a 4, TV1.b 8, M2Fil.c 126, M4Fil.c 124, metal1_pin_Offgrid 16384
 
