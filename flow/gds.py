@@ -237,6 +237,39 @@ for name, number, prefix in [("TopMetal1", 126, "TM1Fil"), ("TopMetal2", 134, "T
         keepout((number, 22), rules[f"{prefix}_space"]), keepout(trans, rules[f"{prefix}_d"]),
         keepout((number, 23)), keepout((number, 24)), keepout((160, 0))]))
 
+# The router can leave a notch under the least metal space inside one net's metal, where via pads and
+# a wire whose edges stand 5 nm apart meet (M2.b, run partition-4). Each notch is filled with the
+# smallest box over its own metal that leaves no width or space error within a micron of it.
+via_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith(via_prefix)]
+for name, number in metal_layers:
+    least_width, least_space = (rules["M1_a"], rules["M1_b"]) if name == "Metal1" else (rules["Mn_a"], rules["Mn_b"])
+    index = layout.find_layer(number, 0)
+    if index is None:
+        continue
+    routes = top.begin_shapes_rec(index)
+    routes.unselect_all_cells()
+    routes.select_cells([top.cell_index(), *via_cells])
+    metal = db.Region(routes)
+    filled = 0
+    for marker in metal.notch_check(micron(least_space), False, db.Metrics.Euclidian).each():
+        spot = marker.bbox()
+        owner = metal.interacting(db.Region(spot.enlarged(1, 1)))
+        where = spot.to_dtype(dbu).center()
+        for reach in (0.0, 0.1, 0.2, 0.3):
+            patch = (owner & db.Region(spot.enlarged(micron(reach), micron(reach)))).bbox() + spot
+            around = patch.enlarged(micron(1.0), micron(1.0))
+            local = db.Region(top.begin_shapes_rec_touching(index, around)) + db.Region(patch)
+            errors = (local.width_check(micron(least_width), False, db.Metrics.Euclidian).edges()
+                      + local.space_check(micron(least_space), False, db.Metrics.Euclidian).edges())
+            if errors.interacting(db.Region(patch.enlarged(micron(least_space), micron(least_space)))).is_empty():
+                top.shapes(index).insert(patch)
+                filled += 1
+                log(f"{name} notch at {where} filled with {patch.to_dtype(dbu)}")
+                break
+        else:
+            log(f"{name} notch at {where} left as it is: every box tried breaks a width or space rule")
+    log(f"{name} notches filled: {filled}")
+
 # outlines: fill keeps out of blocks, and Activ and GatPoly fill out of every cell as well
 die = db.Region(top.shapes(layout.layer(189, 4))).bbox()
 if die.empty():
@@ -259,6 +292,18 @@ for instance in top.each_inst():
     else:
         top.shapes(cell_layer).insert(outline)
 block_indexes = {name: layout.cell(name).cell_index() for name in block_layers}
+
+# The partition's abstract blocks only the box that its own shapes span, which leaves the 2.4 um between
+# its west edge and its rows open to the top's routing. The top's wires there stood 0.18 um from the
+# partition's Metal2 and Metal4 fill (M2Fil.c and M4Fil.c, run top-7), so its fill keeps to that box.
+occupied = die
+if level == partition:
+    occupied = db.Box()
+    for name, number in [*metal_layers, ("TopMetal1", 126)]:
+        index = layout.find_layer(number, 0)
+        if index is not None:
+            occupied += top.bbox(index)
+    log(f"fill kept to the shapes' box {occupied.to_dtype(dbu)}")
 
 tm2_fill = (134, 22)
 if level != partition:
@@ -315,7 +360,7 @@ for name, layer, stages, spacing, keepouts in fills:
     # a micron more at the die edge, because the top's wires reach into the partition's pins there
     margin = max(micron(spacing), *(size for layer_info, size, band in keepouts))
     edge = margin + micron(1.0) - half
-    inside = db.Region(die.enlarged(-edge, -edge))
+    inside = db.Region(die.enlarged(-edge, -edge)) & db.Region(occupied.enlarged(-edge, -edge))
     sources = []
     for (number, datatype), size, band in keepouts:
         index = layout.find_layer(number, datatype)
