@@ -47,6 +47,52 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# Beside a pixel bank, the bank's Metal5 straps reach under the TopMetal1 strap that they join, and a
+# rail's via stack that lands in or just beside one sets its cuts and pads across the strap's own
+# (TV1.a, TV1.b and M5.b, run top-7). Those stacks are taken out with their small metal patches, since
+# the strap's own vias join the same supply there.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set strap_layers [list $metal1 $metal5 [[ord::get_db_tech] findLayer TopMetal1] [[ord::get_db_tech] findLayer TopMetal2]]
+set reach [ord::microns_to_dbu 1.0]
+set patch_area [expr {[ord::microns_to_dbu 1.0] ** 2}]
+set stacks_removed 0
+foreach name $power_nets {
+  set straps {}
+  set patches {}
+  set stacks [dict create]
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[$box getTechLayer] eq $metal5} { lappend straps $box }
+        if {[$box getTechLayer] ni $strap_layers && [$box getDX] * [$box getDY] < $patch_area} { lappend patches $box }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      dict lappend stacks [$box getViaXY] [list $box [$via getBottomLayer]]
+    }
+  }
+  dict for {point vias} $stacks {
+    lassign $point x y
+    if {$metal1 ni [lmap entry $vias { lindex $entry 1 }]} continue
+    set near 0
+    foreach strap $straps {
+      if {$x >= [$strap xMin] - $reach && $x <= [$strap xMax] + $reach && $y >= [$strap yMin] - $reach \
+          && $y <= [$strap yMax] + $reach} { set near 1 }
+    }
+    if {!$near} continue
+    foreach entry $vias { odb::dbSBox_destroy [lindex $entry 0] }
+    foreach patch $patches {
+      if {$x >= [$patch xMin] && $x <= [$patch xMax] && $y >= [$patch yMin] && $y <= [$patch yMax]} {
+        odb::dbSBox_destroy $patch
+      }
+    }
+    incr stacks_removed
+  }
+}
+puts "rail via stacks taken out at the pixel banks' Metal5 straps: $stacks_removed"
+
 # taps: each rail is fed on the ring's TopMetal2 sides at one sixth, one half and five sixths of the
 # width, three on the north edge and three on the south
 set tech [ord::get_db_tech]
