@@ -271,8 +271,18 @@ set repaired [dict create]
 foreach inst [$block getInsts] {
   dict set repaired [$inst getName] [list $inst [$inst getLocation] [$inst getOrient]]
 }
-if {[catch {detailed_placement} message]} {
-  puts "legalisation with the decap in place failed: $message"
+# A level may lock its unchanged cells from the first try: at the top, legalising every cell moved
+# unchanged ones by up to 220 um beside the new ones, and the 927 nets on them were routed again with
+# detours (run top-7).
+if {![info exists eco_round_lock_unchanged]} { set eco_round_lock_unchanged 0 }
+if {$eco_round_lock_unchanged} {
+  set whole_failed 1
+  set message "not tried, since this level locks its unchanged cells"
+} else {
+  set whole_failed [catch {detailed_placement} message]
+}
+if {$whole_failed} {
+  puts "legalisation of every cell: $message"
   dict for {name entry} $repaired {
     lassign $entry inst location orient
     $inst setOrient $orient
@@ -353,7 +363,9 @@ proc unmark_congested_guides {} {
   }
   return $count
 }
-if {$violations > 0} {
+# a level may give antenna repair more than one round here
+if {![info exists eco_round_antenna_rounds]} { set eco_round_antenna_rounds 1 }
+for {set round 0} {$violations > 0 && $round < $eco_round_antenna_rounds} {incr round} {
   repair_antennas -ratio_margin 20 -iterations 1
   note "congested guides unmarked after antenna repair: [unmark_congested_guides]"
   detailed_route -output_drc $build_dir/reports/eco_round_drc.rpt -droute_end_iter $route_end_iteration -verbose 1

@@ -57,11 +57,45 @@ proc buffer_chains {min_length} {
 
 source [file join [file dirname [info script]] .. ports.tcl]
 
+# A port whose only load or driver is a buffer or delay cell counts as buffered, wherever that cell
+# stands. At the top, repair had left such cells up to 1.6 mm from their pins, and the port then drove
+# the wire: 864 fF from scan_in[10] to a buffer beside partition 2 (run top-7). Each such cell beyond
+# the reach gets a buffer at the port's pin ahead of it.
+proc buffer_far_ports {buffer reach clock_ports} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set iterm [lindex $iterms 0]
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$iterm getAvgXY] found cell_x cell_y
+    if {abs($cell_x - $x) + abs($cell_y - $y) <= $limit} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set where [list -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    } else {
+      set where [list -net [get_nets [$net getName]]]
+    }
+    insert_buffer -buffer_cell $buffer {*}$where -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name far_port_buffer_$count -net_name far_port_net_$count
+    incr count
+  }
+  return $count
+}
+
 proc before_global_route {} {
   global partition clock_ports
   set chained [buffer_chains 5]
   if {[llength $chained]} { remove_buffers {*}$chained }
   puts "removed [llength $chained] buffers in chains"
+  puts "buffered [buffer_far_ports sg13g2_buf_4 25 $clock_ports] ports whose buffer stands away from the pin"
   puts "buffered [buffer_ports_alone sg13g2_buf_4 $clock_ports] ports"
 
   # The partition's abstract has no antenna data, so nets that cross its edge can break the rule
@@ -106,8 +140,12 @@ proc before_global_route {} {
 # top-3). The ECO round repairs the extracted layout and routes again only the nets it touched.
 set eco_repair 0
 set eco_round_repair 1
-# With slew and setup repair the round touched 985 nets, and their incremental route through the
-# spine's taken tracks detoured: setup went from -1.01 ns before the round to -3.80 ns after it, with
-# 1.5 pF on a load-bus net to the north partitions and slews up to 11.7 ns (run top-6). The top keeps
-# the hold repair, the split tie nets and the SRAM pin buffers, which add short local nets only.
-set eco_round_setup_repair 0
+# With every cell legalised again, the round moved unchanged cells by up to 220 um, and the nets on
+# them were routed again with detours (runs top-6 and top-7). With the unchanged cells locked, setup
+# and slew repair touched 508 nets, and setup went from -0.80 ns before the round to -0.30 ns after it
+# (run top-8).
+set eco_round_setup_repair 1
+set eco_round_lock_unchanged 1
+# Hold buffers on the partitions' output nets left up to six of them over the antenna ratio after one
+# round of repair (run top-8).
+set eco_round_antenna_rounds 3
