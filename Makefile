@@ -18,7 +18,7 @@ STAGE_ENV = LEVEL=$* BUILD_DIR=$(BUILD)/$* RTL_DIR=$(RTL_DIR)
 PARTITION_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fast,$(BUILD)/bf_part/bf_part_$(corner).lib)
 HANDOFF_VIEWS = $(PARTITION_VIEWS)
 
-.PHONY: all bf_part bf_top abstract handoff images signoff own-checks flat-timing checklist scan-shift reset-x bist-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
+.PHONY: all bf_part bf_top abstract handoff images signoff own-checks flat-timing checklist scan-shift reset-x bist-macros kit-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -233,9 +233,15 @@ reset-x: $(BUILD)/bf_part/final.v $(BUILD)/bf_top/final.v
 bist-macros: $(BUILD)/bf_part/final.v $(BUILD)/bf_top/final.v
 	BUILD=$(BUILD) $(PYTHON) scripts/bist_macros.py --fault u_part2 --fault-low 'pixel_sram[1]'
 
+# the kit's SRAM layouts inside each level's GDS, which the top's sign-off DRC reads through the
+# partition instead of taking them as the kit's
+kit-macros: $(BUILD)/bf_part/final.gds $(BUILD)/bf_top/final.gds
+	$(PYTHON_EXE) scripts/kit_macros.py $(BUILD)/bf_part/final.gds
+	$(PYTHON_EXE) scripts/kit_macros.py $(BUILD)/bf_top/final.gds
+
 own-checks:
 	status=0; \
-	for check in scan-shift reset-x bist-macros flat-timing checklist; do \
+	for check in scan-shift reset-x bist-macros flat-timing checklist kit-macros; do \
 	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 
