@@ -195,6 +195,26 @@ on its own extraction, and hold is the worst over both corners.
      - 5 (router after the ECO round); sign-off DRC not finished
      - 13,732
      - 3,640.80 x 2,540.16
+   * - ``partition-5``
+     - bf_part
+     - GDS (notch filled), whole sign-off: PASS
+     - +0.247
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - 32,590
+     - 1,600.32 x 1,047.06
+   * - ``top-8``
+     - bf_top
+     - GDS (flow only; unchanged cells locked in the ECO round)
+     - -0.806 (flow's extraction); -0.298 in a trial with setup repair
+     - -24.9 (flow's extraction); -1.4 in the trial
+     - +0.028 (flow's extraction); +0.008 in the trial
+     - 0
+     - 0 (router)
+     - 13,732
+     - 3,640.80 x 2,540.16
 
 Records:
 
@@ -225,3 +245,7 @@ Records:
   setup repair made the top worse.
 * ``top-7.rst``: the top on the partition with port buffers, with hold repair
   after routing, and its sign-off.
+* ``partition-5.rst``: the Metal2 notch filled in the GDS stage, the partition's
+  fill kept inside its abstract's blockage, and its first SIGNOFF PASS.
+* ``top-8.rst``: unchanged cells locked in the ECO round, buffers at the pins of
+  far-buffered ports, the grid beside pixel bank 1, and a trial of setup repair.
