@@ -402,7 +402,8 @@ command and load inputs near the pin edge. No signal crosses a bank.
 
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals on Metal1 to Metal5 with its grid on TopMetal1
-and TopMetal2. Each supply rail is fed at six TopMetal2 taps, three on the north
+and TopMetal2, and Metal5 straps over each pixel bank. A rail's via stack near a
+bank strap is left out, since its cuts would overlap the strap's own. Each supply rail is fed at six TopMetal2 taps, three on the north
 edge and three on the south, at one sixth, one half and five sixths of the
 width.
 
@@ -534,17 +535,19 @@ Ports and repair
 ----------------
 
 Every signal port has a buffer of its own beside its pin (sg13g2_buf_4, placed
-before global routing) unless a buffer or delay cell alone already meets it. The
-clock ports are left to their trees. At the top, chains of five or more buffers
+before global routing) unless a buffer or delay cell alone already meets it. At
+the top that cell must also stand within 25 um of the pin, or the port gets a
+buffer at its pin ahead of it. The clock ports are left to their trees. At the top, chains of five or more buffers
 that setup repair strung along one net are taken out before global routing.
 After routing, the partition is repaired on parasitics extracted from its
 layout (slew, capacitance, setup and hold) and routed again in full. A second
 round then repairs it once more and routes again only the nets that it touched.
 It also gives a buffer to each SRAM pin past 80% of its table's range, and a
-tie cell of its own to the pins that a split tie net leaves apart. At the top
-this round repairs hold only, besides the SRAM pins and tie nets, because long
-nets that its setup repair touched detoured through the spine when they were
-routed again (run top-6).
+tie cell of its own to the pins that a split tie net leaves apart. The top has
+no full reroute and repairs in this round alone. There the cells that the
+repair did not change are locked before legalisation, because moving them
+rerouted hundreds of nets with detours through the spine (runs top-6 and top-7),
+and antenna repair gets up to three rounds.
 
 Fill
 ----
@@ -556,4 +559,10 @@ shapes leave between routes is filled as it stands, in pieces of 1 to 5 um. The
 partition has no TopMetal2 of its own, since the top runs its straps over it,
 so its TopMetal2 fill lies in 9 um stripes where the top's straps cover it in
 both partition rows, and the top's GDS stage fails if a stripe is not covered.
-The top fills TopMetal2 between its straps.
+The top fills TopMetal2 between its straps. The partition's abstract blocks
+only the box that its shapes span, which leaves the 2.4 um west of its rows open
+to the top's wires, so its fill keeps inside that box.
+
+Before filling, the GDS stage fills each notch under the least metal space
+inside a net's own wires and vias with the smallest box that leaves no width or
+space error around it (a 5 nm via pad step in the partition, run partition-5).
