@@ -100,9 +100,28 @@ top 58.8% decap in the free rows and spares at 1.64% of the cell area, but one
 register of the south row adder's fence, ``u_sum_tree.row0_east[78]_reg``, is
 156.3 um in Manhattan distance (112.1 um straight) from its nearest group,
 against 150 um; the partition passes (69.0%, 92.3 and 130.5 um). Flat timing
-fails: setup -4.147 ns and hold -1.126 ns at the slow corner in func, hold
--1.426 ns in shift, far from the top's sign-off on the partition's views, which
-is not explained yet.
+fails: setup -1.097 ns (``u_part2/cmd_valid_q_reg``) and hold -0.121 ns at the
+slow corner in func and bist, hold -0.104 ns at the fast corner. The hold misses
+are the sample inputs into their beat registers. The port budgets count from the
+mean clock arrival at the registers, which in the flat netlist takes in the
+partitions' own registers (3.118 ns, against 4.02 ns at the sample registers).
+A first version of this record gave the figures of an older flat-timing run
+(setup -4.147 ns, hold -1.126 ns), which the own-checks log of this run does
+not contain.
+
+The DRC part was run again alone, with nothing memory-heavy beside it, and
+finished in 2 h 7 min (front-end deck peak 17 GB)::
+
+    OPEN  drc          3 of 10 items passed, 7633 s
+    fail rule/M2.b: 4 ... fail rule/M2Fil.c: 122 ... fail rule/M4Fil.c: 120 ... fail rule/M5.b: 2
+    fail rule/TV1.a: 2 ... fail rule/TV1.b: 8 ... fail rule/metal1_pin_Offgrid: 16384
+
+The front-end and well decks and the density rules pass. Every one of the
+16,384 off-grid markers lies inside the outline of one of the 16 SRAMs placed
+in the partitions; sign-off notes the kit's SRAM as a black box, yet its decks
+read those nested copies. The summary counts 122 and 120 fill markers against 126
+and 124 entries in the back-end report, where a marker on a tile line can
+appear twice.
 
 A comment in the top's grid script was corrected after this run; make builds the
 top again for it and gives the same layout.
