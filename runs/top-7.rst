@@ -140,5 +140,5 @@ Not settled here
   their registers instead of 0.4 ns ahead (R13), and the partitions' branches
   up to 0.67 ns after their targets.
 
-.. image:: img/bf_top_routed.png
+.. image:: img/top-7_routed.png
    :width: 600
