@@ -233,8 +233,7 @@ reset-x: $(BUILD)/bf_part/final.v $(BUILD)/bf_top/final.v
 bist-macros: $(BUILD)/bf_part/final.v $(BUILD)/bf_top/final.v
 	BUILD=$(BUILD) $(PYTHON) scripts/bist_macros.py --fault u_part2 --fault-low 'pixel_sram[1]'
 
-# the kit's SRAM layouts inside each level's GDS, which the top's sign-off DRC reads through the
-# partition instead of taking them as the kit's
+# the kit's SRAM layouts inside each level's GDS, which sign-off takes as the kit's without reading them
 kit-macros: $(BUILD)/bf_part/final.gds $(BUILD)/bf_top/final.gds
 	$(PYTHON_EXE) scripts/kit_macros.py $(BUILD)/bf_part/final.gds
 	$(PYTHON_EXE) scripts/kit_macros.py $(BUILD)/bf_top/final.gds

@@ -18,16 +18,16 @@ bf_part,wire_length_um,1.90829e+06
 bf_top,bench_angle_cycles,10266
 bf_top,bench_beamform_end_ns,86990.3
 bf_top,bench_beamform_start_ns,18501.5
-bf_top,cell_area_um2,506395
+bf_top,cell_area_um2,511748
 bf_top,core_area_um2,8.98248e+06
 bf_top,die_area_um2,9.24821e+06
 bf_top,excepted_endpoints,28
 bf_top,exceptions,13
-bf_top,hold_slack_ns,0.026662
+bf_top,hold_slack_ns,0.004002
 bf_top,max_delays_ns,6
 bf_top,period_ns,8.333
-bf_top,power_mw,365.26
-bf_top,setup_slack_ns,-1.43137
+bf_top,power_mw,365.15
+bf_top,setup_slack_ns,-0.496917
 bf_top,synth_cells,13732
 bf_top,timed_endpoints,32638
-bf_top,wire_length_um,3.60999e+06
+bf_top,wire_length_um,3.03971e+06
