@@ -20,7 +20,7 @@ the plan against the requirements.
      - In shift mode a 0 shifted into a reset synchronizer's second stage asserts the core reset and clears every register mid-shift.
      - blocks sign-off
      - ``bf_reset_sync`` passes its pin through a kit mux in test mode, and its flops are left off the chains.
-     - ``scripts/scan_shift.py`` through every chain with 0101 and walking-one patterns on the final netlists (pass: 4 x 766 in the partition, 20 chains at the top, runs partition-4 and top-7)
+     - ``scripts/scan_shift.py`` through every chain with 0101 and walking-one patterns on the final netlists (pass: 4 x 766 in the partition, 20 chains at the top, runs partition-4 and top-9)
    * - R2
      - A BIST start in mid-load or mid-compute breaks the A_BIST_EN rule and drops beats and pixels silently.
      - blocks a requirement
@@ -65,12 +65,12 @@ the plan against the requirements.
      - IR drop judged at the workload's average power is judged below beamforming power.
      - blocks a requirement
      - The workload prints the compute window, and the locked limits take power in that window.
-     - power and ir checks of both levels in their sign-off runs (partition 81.3 mW and 0.033%, run partition-4; top 365.3 mW and 0.919%, run top-7)
+     - power and ir checks of both levels in their sign-off runs (partition 81.3 mW and 0.033%, runs partition-4 and partition-5; top 365.2 mW and 0.918%, run top-9)
    * - R11
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
      - TopMetal1 in the spine and at the die's east and west edges, and the partition fed where the top's TopMetal2 crosses its TopMetal1.
-     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.919% against 0.96% (top-7, with the rails joined to TopMetal1 by two-column via stacks). How this analysis carries the partitions' current through the spine's TopMetal1 was not checked
+     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.918% against 0.96% (top-9, with the rails joined to TopMetal1 by two-column via stacks). How this analysis carries the partitions' current through the spine's TopMetal1 was not checked
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
@@ -90,7 +90,7 @@ the plan against the requirements.
      - A 200 um spare-cell grid leaves cells more than 150 um from a group.
      - blocks a checklist target
      - A grid of at most 140 um with at least three rows of groups in the band.
-     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-4; 112.1 and 156.3 um at the top, run top-7, open)
+     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-4; 112.1 and 156.3 um at the top, runs top-7 and top-9, open)
    * - N1
      - One reset asserted asynchronously corrupts the other domain, for example the shadow loads while the register file clears.
      - blocks a requirement

@@ -215,6 +215,16 @@ on its own extraction, and hold is the worst over both corners.
      - 0 (router)
      - 13,732
      - 3,640.80 x 2,540.16
+   * - ``top-9``
+     - bf_top
+     - GDS, whole sign-off
+     - -0.497
+     - -4.8
+     - +0.004
+     - 0
+     - 0 (router and sign-off DRC)
+     - 13,732
+     - 3,640.80 x 2,540.16
 
 Records:
 
@@ -249,3 +259,5 @@ Records:
   fill kept inside its abstract's blockage, and its first SIGNOFF PASS.
 * ``top-8.rst``: unchanged cells locked in the ECO round, buffers at the pins of
   far-buffered ports, the grid beside pixel bank 1, and a trial of setup repair.
+* ``top-9.rst``: setup, slew and antenna repair in the locked ECO round, and the
+  top's whole sign-off with LVS and levels passing.
