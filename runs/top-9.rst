@@ -5,8 +5,8 @@ top-9: setup repair in the locked ECO round, and the top's whole sign-off
 partition-5, with the flow at commit ``a010c05``: the ECO round repairs slew,
 capacitance, setup and hold with the unchanged cells locked, and gives antenna
 repair up to three rounds. The route before the round is top-8's, since the
-stages up to it repeat exactly. The whole sign-off ran in two parts side by
-side: DRC alone (``-j 4``), and every other check (``--record``, ``-j 6``).
+stages up to it repeat exactly. The whole sign-off ran in two parts started
+90 s apart: DRC (``-j 4``), and every other check (``--record``, ``-j 6``).
 Figures are at the slow corner with 5% OCV and 0.25 ns setup uncertainty.
 
 ECO round
@@ -33,7 +33,6 @@ Every check but DRC (``--record``)::
     SIGNOFF FAIL bf_top (not signed off): 24 passed; failed: lvs, levels; open: antenna, slack, electrical; not applicable: frozen, rebuilt, faults, record; not run: drc
 
 LVS and levels failed only on their pending rows, under which nothing failed.
-
 The partition's PASS of run partition-5 let them pass, since the partition is
 now taken as a checked macro, and both rows were removed.
 Setup misses at 18 endpoints at the slow corner in func and bist::
@@ -45,7 +44,7 @@ Setup misses at 18 endpoints at the slow corner in func and bist::
 
 The worst path leaves ``cfg_angle[3]_reg`` through ``sg13g2_buf_1`` repair
 buffers that each drive seven or eight loads and about 190 fF (slews of 1.2 to
-1.3 ns), into the configuration read-back register ``cfg_data[14]_reg``. Next
+1.3 ns), into ``cfg_data[14]_reg``. Next
 come pixel bank 0's write data registers from the final adder. The flow's own
 extraction read the worst setup as -0.298 ns, on pixel bank 0's write data.
 
@@ -54,7 +53,7 @@ pins from 602 to 13, capacitance pins from 110 to 8, antenna nets from 3 to 1.
 Hold is +0.004 ns (+0.027 in top-7), IR drop 0.918% (limit 0.96%) and power
 365.2 mW.
 
-The DRC part, alone on the machine, took 2 h 14 min, most of it in the
+The DRC part took 2 h 14 min, most of it in the
 density deck; with the partition signed off, sign-off takes it as a checked
 macro and does not read inside it::
 
