@@ -135,7 +135,7 @@ $(BUILD)/%/reports/timing.txt: $(BUILD)/%/keys/timing
 
 # partition views, one session per corner, from the extracted final layout
 $(BUILD)/bf_part/keys/views_final: $(BUILD)/bf_part/final.odb $(BUILD)/bf_part/keys/tools FORCE
-	@$(KEY) $@ $< flow/abstract.tcl sdc/bf_part.func.sdc flow/bf_part/settings.tcl flow/kit.tcl flow/open.tcl \
+	@$(KEY) $@ $< flow/abstract.tcl flow/corners.tcl sdc/bf_part.func.sdc flow/bf_part/settings.tcl flow/kit.tcl flow/open.tcl \
 	  $(BUILD)/bf_part/keys/tools
 $(BUILD)/bf_part/bf_part.lef: $(BUILD)/bf_part/keys/views_final
 	for corner in slow typical fast; do \
@@ -143,7 +143,7 @@ $(BUILD)/bf_part/bf_part.lef: $(BUILD)/bf_part/keys/views_final
 	    $(RUN) $(BUILD)/bf_part/logs/views_final_$$corner.log $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
 $(BUILD)/bf_part/keys/views_ci: $(BUILD)/bf_part/7_placed.odb $(BUILD)/bf_part/keys/tools FORCE
-	@$(KEY) $@ $< flow/abstract.tcl sdc/bf_part.func.sdc flow/bf_part/settings.tcl flow/kit.tcl flow/open.tcl \
+	@$(KEY) $@ $< flow/abstract.tcl flow/corners.tcl sdc/bf_part.func.sdc flow/bf_part/settings.tcl flow/kit.tcl flow/open.tcl \
 	  $(BUILD)/bf_part/keys/tools
 $(BUILD)/bf_part/views_ci/bf_part.lef: $(BUILD)/bf_part/keys/views_ci
 	for corner in slow typical fast; do \

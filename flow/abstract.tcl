@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 set corner $::env(CORNER)
 set source $::env(SOURCE)
@@ -6,8 +7,10 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 open_checkpoint $source $corner
 set_layer_parasitics
-if {$source eq "final"} {
+if {$source eq "final" && $corner eq "typical"} {
   read_spef $build_dir/final.spef
+} elseif {$source eq "final"} {
+  read_spef [corner_spef $build_dir/final.spef $corner]
 } else {
   estimate_parasitics -placement
 }

@@ -35,3 +35,28 @@ proc read_flow_constraints_propagated {} {
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
+
+# The kit's extraction rules are nominal. Sign-off takes their capacitance 1.12 times at the slow
+# corner and 0.88 times at the fast one, so repair reads the same figures from a file for each corner.
+set corner_cap_factors {slow 1.12 fast 0.88}
+
+proc corner_spef {spef corner} {
+  return [file rootname $spef]_$corner.spef
+}
+
+# nominal file, then one for each corner
+proc extract_corners {spef} {
+  global corner_cap_factors
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $spef
+  # each adjustment scales the extracted values, not the last adjustment
+  dict for {corner factor} $corner_cap_factors {
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef [corner_spef $spef $corner]
+  }
+}
+
+proc read_corner_spefs {spef} {
+  foreach corner {slow fast} { read_spef -corner $corner [corner_spef $spef $corner] }
+}

@@ -22,10 +22,8 @@ if {!$eco_repair} {
   exit
 }
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/reports/eco_before.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/reports/eco_before.spef }
+extract_corners $build_dir/reports/eco_before.spef
+read_corner_spefs $build_dir/reports/eco_before.spef
 read_flow_constraints_propagated
 
 begin_report eco

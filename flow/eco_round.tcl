@@ -20,7 +20,7 @@ set snapshot $build_dir/reports/eco_round.odb
 write_db $snapshot
 exec env EXTRACT_DB=$snapshot EXTRACT_SPEF=$spef openroad -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
 file delete $snapshot
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+read_corner_spefs $spef
 read_flow_constraints_propagated
 
 begin_report eco_round

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 read_views
 read_db $::env(EXTRACT_DB)
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+extract_corners $::env(EXTRACT_SPEF)

@@ -14,11 +14,8 @@ write_db $build_dir/final.odb
 
 # Extraction reorders each net's wire and drops the router's minimum-area patches, so the database and
 # DEF are written ahead of it.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+extract_corners $build_dir/final.spef
+read_corner_spefs $build_dir/final.spef
 read_flow_constraints
 read_flow_constraints_propagated
 begin_report final_timing

@@ -40,6 +40,11 @@ foreach module $synth_keep_modules {
   setattr -mod -set keep_hierarchy 1 "$module" "$module\$*"
 }
 
+# UNIT_REPORT=1 keeps every unit's hierarchy, for the synthesis record's counts by unit
+if {[info exists ::env(UNIT_REPORT)] && $::env(UNIT_REPORT) eq "1"} {
+  setattr -mod -set keep_hierarchy 1 *
+}
+
 # every macro keeps the registers that drive its pins, which flat synthesis would otherwise merge into
 # one register serving all the banks of the block
 yosys proc

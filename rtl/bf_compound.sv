@@ -42,13 +42,14 @@ module bf_compound
   logic                              head_valid;
   logic                              head_first;
   logic                              fetch;
+  logic                              sum_ready;
 
   assign head_valid = entry_valid[read_pointer];
 
   // the old values are read once the head is known, in any cycle except
   // the one that loads a write, and stay in the read-data registers until
   // the add because no other read reaches those banks before the pop
-  assign fetch = head_valid && !head_fetched && !head_first && !sum_valid;
+  assign fetch = head_valid && !head_fetched && !head_first && !sum_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,7 +65,7 @@ module bf_compound
         head_fetched <= 1'b1;
       end
 
-      if (sum_valid) begin
+      if (sum_ready) begin
         entry_valid[read_pointer] <= 1'b0;
         read_pointer <= read_pointer + 2'd1;
         head_fetched <= 1'b0;
@@ -100,7 +101,7 @@ module bf_compound
   logic [3:0][LANES-1:0]      next_select;
   logic [3:0][8:0]            next_bank_address;
 
-  assign next_pointer = sum_valid ? read_pointer + 2'd1 : read_pointer;
+  assign next_pointer = sum_ready ? read_pointer + 2'd1 : read_pointer;
   assign next_loaded = command_valid && write_pointer == next_pointer;
   assign next_first = next_loaded ? command_first : entry_first[next_pointer];
   assign next_active = next_loaded ? command_active : entry_active[next_pointer];
@@ -124,8 +125,6 @@ module bf_compound
   logic [3:0]                 bank_used;
   logic [3:0][LANES-1:0]      bank_select;
   logic [3:0][8:0]            bank_address;
-  logic [3:0][W+1:0]          bank_sum_i;
-  logic [3:0][W+1:0]          bank_sum_q;
 
   always_ff @(posedge clk) begin
     head_first <= next_first;
@@ -134,14 +133,29 @@ module bf_compound
     bank_address <= next_bank_address;
   end
 
-  always_comb begin
-    bank_sum_i = '0;
-    bank_sum_q = '0;
+  // head sums, registered at each bank's pins
+  // The final sum leaves the spine's foot a cycle ahead of its add, so each bank has a full cycle for the
+  // wire. The head and its bank selects stay in place from that cycle to the pop.
+
+  logic [3:0][W+1:0] bank_sum_i;
+  logic [3:0][W+1:0] bank_sum_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_ready <= 1'b0;
+    end else begin
+      sum_ready <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
+      bank_sum_i[bank] <= '0;
+      bank_sum_q[bank] <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (bank_select[bank][lane]) begin
-          bank_sum_i[bank] = sum_i[lane];
-          bank_sum_q[bank] = sum_q[lane];
+          bank_sum_i[bank] <= sum_i[lane];
+          bank_sum_q[bank] <= sum_q[lane];
         end
       end
     end
@@ -157,7 +171,7 @@ module bf_compound
       for (int bank = 0; bank < 4; bank++) begin
         sram_request[bank] <= 1'b0;
         sram_write[bank] <= 1'b0;
-        if (sum_valid) begin
+        if (sum_ready) begin
           sram_request[bank] <= bank_used[bank];
           sram_write[bank] <= bank_used[bank];
         end else if (fetch) begin
@@ -169,7 +183,7 @@ module bf_compound
     end
   end
 
-  // write data loads in every cycle to keep sum_valid off its enables
+  // write data loads in every cycle to keep sum_ready off its enables
   for (genvar bank = 0; bank < 4; bank++) begin : pin_data
     logic [31:0] added_i;
     logic [31:0] added_q;
@@ -178,7 +192,7 @@ module bf_compound
     assign added_q = head_first ? 32'd0 : sram_rdata[bank][63:32];
 
     always_ff @(posedge clk) begin
-      if (sum_valid || fetch) begin
+      if (sum_ready || fetch) begin
         sram_address[bank] <= bank_address[bank];
       end else if (readout_request) begin
         sram_address[bank] <= {readout_pixel[10:8], readout_pixel[7:2]};
@@ -204,12 +218,12 @@ module bf_compound
       write_check <= 1'b0;
     end else begin
       checking <= 1'b1;
-      write_check <= sum_valid;
+      write_check <= sum_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
+    if (sum_ready) begin
       write_stamp <= entry_stamp[read_pointer];
     end
   end
@@ -221,8 +235,9 @@ module bf_compound
   // commands in flight. A command counts from the edge before its stamp.
   pixel_written_in_time: assert property (@(posedge clk) disable iff (!checking) !write_check || write_age <= 6'd26);
   pixel_pending_in_time: assert property (@(posedge clk) disable iff (!checking) !head_valid || head_age <= 6'd25);
-  readout_alone: assert property (@(posedge clk) disable iff (!checking) !readout_request || !(sum_valid || fetch));
+  readout_alone: assert property (@(posedge clk) disable iff (!checking) !readout_request || !(sum_ready || fetch));
   head_copy_current: assert property (@(posedge clk) disable iff (!checking) !head_valid || head_first == entry_first[read_pointer]);
-  old_value_ready: assert property (@(posedge clk) disable iff (!checking) !sum_valid || (head_valid && (head_first || head_fetched)));
+  sums_apart: assert property (@(posedge clk) disable iff (!checking) !(sum_valid && sum_ready));
+  old_value_ready: assert property (@(posedge clk) disable iff (!checking) !sum_ready || (head_valid && (head_first || head_fetched)));
 
 endmodule

@@ -110,20 +110,44 @@ module bf_ctrl (
   end
 
   // partition configuration bus
+  // The angle changes in the cycle that requests its transmit values, so the request waits one
+  // cycle here while the angle's values are selected into registers.
+
+  logic        write_request;
+  logic [3:0]  write_index;
+  logic [15:0] angle_tx_base;
+  logic [15:0] angle_tx_col_step;
+  logic [7:0]  angle_tx_row_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_request <= 1'b0;
+      write_index <= '0;
+    end else begin
+      write_request <= cfg_write;
+      write_index <= cfg_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    angle_tx_base <= shadow_tx_base[cfg_angle];
+    angle_tx_col_step <= shadow_tx_col_step[cfg_angle];
+    angle_tx_row_step <= shadow_tx_row_step[cfg_angle];
+  end
 
   logic [15:0] cfg_value;
 
   always_comb begin
-    case (cfg_index)
+    case (write_index)
       4'd0: cfg_value = {11'd0, shadow_row_pitch};
       4'd1: cfg_value = shadow_col_pitch;
       4'd2: cfg_value = {4'd0, shadow_elem_pitch};
       4'd3: cfg_value = shadow_x_origin;
       4'd4: cfg_value = {shadow_apod_slope, 7'd0, shadow_apod_mode};
       4'd5: cfg_value = {4'd0, shadow_phase_step};
-      4'd6: cfg_value = shadow_tx_base[cfg_angle];
-      4'd7: cfg_value = shadow_tx_col_step[cfg_angle];
-      default: cfg_value = {8'd0, shadow_tx_row_step[cfg_angle]};
+      4'd6: cfg_value = angle_tx_base;
+      4'd7: cfg_value = angle_tx_col_step;
+      default: cfg_value = {8'd0, angle_tx_row_step};
     endcase
   end
 
@@ -132,8 +156,8 @@ module bf_ctrl (
       cfg_we <= 1'b0;
       cfg_addr <= '0;
     end else begin
-      cfg_we <= cfg_write;
-      cfg_addr <= cfg_index;
+      cfg_we <= write_request;
+      cfg_addr <= write_index;
     end
   end
 

@@ -39,6 +39,23 @@ module bf_part
   // two edges after the partial sums are registered at edge 18.
   localparam int DRAIN_CYCLES = 18;
 
+  // reset release
+  // The release is registered at the pins, so that the clears are timed inside the partition and
+  // not from the top's synchronizer. Test mode takes the pin, as the top's synchronizers do.
+
+  logic release_q;
+  logic part_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= 1'b1;
+    end
+  end
+
+  assign part_rst_n = test_mode ? rst_n : release_q;
+
   logic load_clk;
   logic compute_clk;
 
@@ -63,8 +80,8 @@ module bf_part
   logic         bist_clear_q;
   logic [8:0]   bist_addr_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
       ld_valid_q <= 1'b0;
       part_id_q <= '0;
       cmd_start_q <= 1'b0;
@@ -128,8 +145,8 @@ module bf_part
   logic [15:0] tx_col_step;
   logic [7:0]  tx_row_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
       row_pitch <= 5'd16;
       col_pitch <= '0;
       elem_pitch <= '0;
@@ -166,8 +183,8 @@ module bf_part
   logic [4:0]               drain_count;
   logic                     compute_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
       compute_active <= 1'b0;
       command_count <= '0;
       drain_count <= '0;
@@ -215,7 +232,7 @@ module bf_part
 
   bf_delay u_delay (
     .clk           (compute_clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n),
     .part_id       (part_id_q),
     .start         (cmd_start_q),
     .tile          (cmd_tile_q),
@@ -249,7 +266,7 @@ module bf_part
 
   bf_sample_mem u_sample_mem (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (part_rst_n),
     .ld_valid   (ld_valid_q),
     .ld_chan    (ld_chan_q),
     .ld_addr    (ld_addr_q),
@@ -286,7 +303,7 @@ module bf_part
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_unit
     bf_lane u_lane (
       .clk       (compute_clk),
-      .rst_n     (rst_n),
+      .rst_n     (part_rst_n),
       .first     (lane_first),
       .last      (lane_last),
       .term      (lane_term[lane]),
@@ -312,8 +329,8 @@ module bf_part
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
       ps_valid <= 1'b0;
       win_ovf <= 1'b0;
     end else begin

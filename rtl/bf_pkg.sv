@@ -1,7 +1,7 @@
 package bf_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int W = 21;
 
   // tile walk

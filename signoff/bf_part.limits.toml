@@ -28,6 +28,11 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# outline at one lane with the logic band at 53%, 1,600.32 x 820.26 um, and four rows more
+[[goal]]
+figure = "die_area_um2"
+max = 1335000
+
 # beamforming power: the compute phase of the workload
 [power]
 from_ns = "beamform_start_ns"

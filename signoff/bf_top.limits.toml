@@ -75,10 +75,16 @@ output_ns = [0.0, 8.3]
 driver = "sg13g2_buf_2"
 load_ff = 50
 
-# one angle at two lanes: 2,048 load cycles, 2,048 pixels at 4 cycles, 26 cycles of latency
+# one angle at one lane: 2,048 load cycles, 2,048 pixels at 8 cycles, 26 cycles of latency
 [[goal]]
 figure = "bench_angle_cycles"
-max = 10266
+max = 18458
+
+# outline at one lane with partitions at 53% and top logic at 52%, about 7.09 mm2, and 2% for
+# one step of the partition rows' pitch
+[[goal]]
+figure = "die_area_um2"
+max = 7250000
 
 # beamforming power: the compute phase of the workload
 [power]
