@@ -79,7 +79,7 @@ $(BUILD)/%/6_global.odb: $(BUILD)/%/keys/global
 
 # repair and detailed placement
 $(BUILD)/%/keys/placed: $(BUILD)/%/6_global.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/detail_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/$*/scan.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/detail_place.tcl flow/corners.tcl flow/scan_stitch.tcl flow/spares.tcl flow/$*/scan.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/7_placed.odb: $(BUILD)/%/keys/placed
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/7_placed.log $(OPENROAD) flow/detail_place.tcl
 

@@ -312,6 +312,10 @@ reset ends may carry a request: the handshakes are low until the block can take
 it, and ``CTRL`` writes after ``rst_n`` ends are taken normally once
 ``STATUS.CORE_RESET`` is low.
 
+Inside each partition the release of ``rst_n`` is registered once more at the
+pins, so the partition leaves reset one ``clk`` edge after its pin and enters
+it at once. In test mode the pin acts directly, as at the top's synchronizers.
+
 Partition ports
 ---------------
 

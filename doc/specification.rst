@@ -77,7 +77,8 @@ logic. Channel ``c`` (0 to 31) is channel ``c[2:0]`` of partition ``c >> 3``.
      - reset synchronizer, two-flop synchronizer and clock gate around kit cells
 
 The sizing parameter ``LANES`` (L) in ``bf_pkg`` is the number of pixel lanes
-per partition. It may be 1 to 3 and is set to 2.
+per partition. It may be 1 to 3 and is set to 1, which comes nearest the
+planned cell count (run synthesis-2).
 
 Operation
 ---------
@@ -95,14 +96,14 @@ Phases of one angle:
    :header-rows: 1
 
    * - Phase
-     - Cycles at L = 2
+     - Cycles at L = 1
      - What happens
    * - load
      - 2,048 if the stream does not stall
      - ``smp_ready`` is high, one beat is written per accepted cycle
    * - compute
-     - 8,192
-     - one row-group command every 8 cycles, 1,024 commands
+     - 16,384
+     - one row-group command every 8 cycles, 2,048 commands
    * - drain
      - 26
      - the last command's pixels reach the pixel SRAMs
@@ -113,7 +114,7 @@ Phases of one angle:
 The first command of an angle is issued in the cycle after the last beat is
 accepted. The compute phase ends with the last command's eight-cycle slot, and the next
 load starts after a drain of 26 cycles, 34 cycles after the last command. One
-angle takes 2,048 + 8,192 + 26 = 10,266 cycles from its first accepted beat to
+angle takes 2,048 + 16,384 + 26 = 18,458 cycles from its first accepted beat to
 the next angle's first accepted beat when neither stream stalls. With L lanes
 the compute phase takes 8 x 8 x ceil(256 / L) cycles (5,504 at L = 3).
 
@@ -178,6 +179,9 @@ where ``kb`` is lane 0's ``k`` clamped to 0 to 510. The window holds samples
 0 to 510. A valid lane whose ``k - 2 w0`` is outside 0 to 6 is a window
 overflow: its term is zero and the sticky status bit ``STATUS.WIN_OVF`` is set.
 An invalid or inactive lane's term is zero without setting the bit.
+
+At L = 1 a lane's own sample and the next always lie in its window, so the
+window never overflows and ``STATUS.WIN_OVF`` stays low.
 
 Pixels do not depend on ``LANES`` unless a window overflows, because the window
 follows the row groups. Note that the window overflows only when the configuration makes delays grow
@@ -333,12 +337,14 @@ Edges are counted from the edge that loads the sequencer's command register:
      - 20
    * - final sum (both rows)
      - 21
-   * - compound add, the pixel SRAM write register
+   * - head sum register at each pixel bank
      - 22
-   * - pixel SRAM write
+   * - compound add, the pixel SRAM write register
      - 23
+   * - pixel SRAM write
+     - 24
 
-The compute path has no back-pressure, so every pixel is written 23 cycles after
+The compute path has no back-pressure, so every pixel is written 24 cycles after
 its command, within the bound of 26. The old value for the compound add is
 read ahead, and the pixel address and first-angle flag wait in a queue that
 ``ps_valid`` pops. An assertion in ``bf_compound`` checks the bound of 26 on
@@ -378,31 +384,61 @@ and stays high, and ``bist_fail`` is the OR of the 20 fail bits.
 Floorplan
 ---------
 
-The die was planned at about 3,560 x 2,220 um, long edge south, with every pin on the south
-edge. The outline that placement and routing gave is in the table below. The partitions form a 2 x 2 array: ``u_part0`` south-west and ``u_part2``
-north-west in R0, ``u_part1`` south-east and ``u_part3`` north-east in MY, so that
-each partition's pin edge faces the spine. A spine of top logic 400 um
-wide runs between the partition columns from the pixel band to the north edge.
-It carries the load, command, configuration and BIST buses north and holds a row
-adder beside each partition row's pin window. The final adder's registers are
-fenced at the spine's foot, beside the compound logic that reads them. Global
-route keeps back 0.4, 0.35, 0.1 and 0.1 of the tracks of Metal2 to Metal5 at the
-top (the partition: 0.65, 0.5, 0.15, 0.15), because only Metal2 and Metal4 run
-north-south in the spine; with more held back, nets were routed round the
-partitions along the die's edge (run top-4). The pixel band along the south
-holds pixel SRAMs 0 and 1 west of the spine's foot and 2 and 3 east of it, with
-an I/O strip below them for the port registers, the stream interfaces, the
-compound logic, the register file and the BIST controller.
+Every pin is on the south edge, and the long edge is south. The partitions
+form a 2 x 2 array: ``u_part0`` south-west and ``u_part2`` north-west in R0,
+``u_part1`` south-east and ``u_part3`` north-east in MY, so that each
+partition's pin edge faces the spine. The pixel band lies under the partitions,
+with pixel SRAMs 0 and 1 west of the spine's foot and 2 and 3 east of it, and
+the I/O strip runs below it along the whole south edge.
 
-A partition is about 1,600 x 860 um. Banks 0 and 1 sit along its north edge in
+The top's logic sits in two regions, both at 52% utilization at placement. The
+spine runs between the partition columns from the I/O strip to the north edge
+and holds most of the top: the register file, the BIST controller, the
+sequencer and configuration, the sample input at its foot, and a fenced row
+adder beside each partition row's pin window. The strip holds what must stand
+at the pixel banks' pins and at the ports: the compound logic with its head sum
+registers, the tile output and the port registers. The final adder is not
+placed by hand. Each pixel bank registers the final sum at its pins, so the sum
+has a cycle to reach the farthest bank.
+
+The spine's width follows from its busiest cut, below the south partition
+row. That cut carries every net of the partitions' pins except the partial
+sums and the clock (374 at L = 1), and the final sum (47). Only Metal2 and
+Metal4 run north-south, 4.17 raw tracks a micron at their pitch of 0.48 um.
+At 0.36 nets a raw track, between the 0.32 of a 400 um spine that routed and
+the 0.39 of a 320 um spine that overflowed (runs top-3 and top-2), and with a
+4 um keep-out each side, the spine is 288.48 um wide. The strip's height
+follows from what is left: the placed logic (the area after synthesis times
+1.25, the growth that scan, port buffers and repair gave the top at L = 2)
+needs its rows at 52%, the spine provides most of them, and the strip gets the
+rest across the whole width, 15 rows. The floorplan stage computes both from
+the netlist and the partition's abstract and reports them.
+
+A partition is 1,600.32 x 820.26 um. Banks 0 and 1 sit along its north edge in
 R0 with pins facing south, banks 2 and 3 along its south edge in MX with pins
-facing north, and the logic band between them holds the read-data registers
-along both pin edges, the gather and lanes in the middle, and the delay unit and
-command and load inputs near the pin edge. No signal crosses a bank.
+facing north, and the logic band between them (106 rows, 53% at placement)
+holds the read-data registers along both pin edges, the gather and the lane in
+the middle, and the delay unit and command and load inputs near the pin edge.
+No signal crosses a bank. The partition rows are 870 um apart, a multiple of
+the 30 um TopMetal2 pitch, so the gap between them, which SRAM rows border on
+both sides, is 49.74 um.
+
+Global route keeps back 0.4, 0.35, 0.1 and 0.1 of the tracks of Metal2 to
+Metal5 at the top (the partition: 0.65, 0.5, 0.15, 0.15), because only Metal2
+and Metal4 run north-south in the spine. With more held back, nets were routed
+round the partitions along the die's edge (run top-4).
 
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
-TopMetal1. The top routes signals on Metal1 to Metal5 with its grid on TopMetal1
-and TopMetal2, and Metal5 straps over each pixel bank. A rail's via stack near a
+TopMetal1 (north-south straps, the partition's supply pins). The top routes
+signals on Metal1 to Metal5 with its grid on TopMetal1 and TopMetal2, and
+Metal5 straps over each pixel bank. TopMetal2 straps 10 um wide at a 30 um
+pitch for each rail run east-west across the whole die and join the
+partitions' TopMetal1 where they cross it. TopMetal1 straps 10 um wide at a
+24 um pitch for each rail (42% of the width for each) run north-south over the
+top's own rows, that is the spine and the I/O strip, and a TopMetal1 ring side
+runs along the east and west edges. The top's rails are joined to TopMetal1 by
+via stacks two columns wide, so that the stacks leave the spine's Metal2 and
+Metal4 tracks free beside them. A rail's via stack near a
 bank strap is left out, since its cuts would overlap the strap's own. Each supply rail is fed at six TopMetal2 taps, three on the north
 edge and three on the south, at one sixth, one half and five sixths of the
 width.
@@ -416,9 +452,9 @@ Sizes and margins
    * - Size
      - Derivation
      - Value
-   * - angle period at L = 2
-     - 2,048 load cycles, 1,024 commands of 8 cycles, 26 cycles of drain
-     - 10,266 cycles
+   * - angle period at L = 1
+     - 2,048 load cycles, 2,048 commands of 8 cycles, 26 cycles of drain
+     - 18,458 cycles
    * - partial sum width ``W``
      - 18-bit term summed over 8 channels
      - 21 bits
@@ -426,24 +462,23 @@ Sizes and margins
      - 8.333 ns less 6.9 ns clock-to-output with derate, 0.25 ns uncertainty and about 0.15 ns setup
      - about 1.0 ns for wire and skew
    * - partition logic band
-     - cell area after synthesis and placement repair over 53% of the partition's width
-     - 575 um at 32,590 cells (run placement-1)
-   * - spine tracks
-     - 400 um on Metal2 and Metal4 at a pitch of 0.48 um
-     - about 1,660 raw, 1,000 usable
+     - cell area after synthesis, scan flops and 4% for repair, over 53% of the partition's width
+     - 106 rows, partition 1,600.32 x 820.26 um (run synthesis-2)
    * - spine width
-     - 320 um overflowed global route by 26,795 at the load bus and the row adders (run top-2)
-     - 400 um
+     - 421 nets at the busiest cut over 0.36 of 4.17 raw tracks a micron, and two keep-outs of 4 um
+     - 288.48 um
    * - I/O strip
-     - 21 rows overflowed at the pixel banks' pins and the spine's foot (run top-2)
-     - 30 rows (113.4 um)
+     - placed logic (area after synthesis times 1.25) at 52%, less the spine's rows, over the core's width
+     - 15 rows (56.70 um)
+   * - partition row pitch
+     - partition height and a 40 um gap, rounded up to the 30 um TopMetal2 pitch
+     - 870 um, gap 49.74 um
    * - die width
      - two partitions of 1,600.32 um, the spine and two edge margins of 20.16 um
-     - 3,640.80 um
+     - 3,529.44 um
    * - die height
-     - I/O strip, pixel band, two partition rows and the row gap
-     - 2,540.16 um (run top-3)
-
+     - I/O strip, pixel band, two partition rows and the row gap, two edge margins of 22.68 um
+     - 2,014.74 um, 7.111 mm2, aspect ratio 1.75
 
 Test
 ----

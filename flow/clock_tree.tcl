@@ -214,7 +214,7 @@ report {report_clock_latency -include_internal_latency}
 # setup, then hold on every path, the shift paths into the scan flops among them; the port budgets
 # are read again first, since the branches and balancing moved the registers' mean arrival
 read_flow_constraints_propagated
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_nets
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_placed
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -60,3 +60,12 @@ proc extract_corners {spef} {
 proc read_corner_spefs {spef} {
   foreach corner {slow fast} { read_spef -corner $corner [corner_spef $spef $corner] }
 }
+
+# slew, capacitance and fanout, with repeaters on the nets longer than the level's wire length where
+# it sets one
+proc repair_nets {} {
+  global slew_margin cap_margin repair_wire_length
+  set options [list -slew_margin $slew_margin -cap_margin $cap_margin]
+  if {[info exists repair_wire_length]} { lappend options -max_wire_length $repair_wire_length }
+  repair_design {*}$options
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 open_checkpoint 6_global
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -10,7 +11,7 @@ set_dont_use [concat $dont_use_cells $delay_cells]
 
 # slew, capacitance and fanout of the placed nets
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_nets
 
 # setup, before legalisation; hold waits for the clock tree
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_placed

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 # small margins, since the final extraction and sign-off's own read the rerouted nets a little apart
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_nets
 repair_timing -setup -skip_last_gasp -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 

@@ -210,7 +210,7 @@ note "macro pins buffered: [buffer_macro_pins]"
 # a level may keep only the hold repair here, which adds short local nets alone
 if {![info exists eco_round_setup_repair]} { set eco_round_setup_repair 1 }
 if {$eco_round_setup_repair} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_nets
   repair_timing -setup -skip_last_gasp -setup_margin 0.05
 }
 repair_timing -hold -hold_margin 0.03

@@ -26,7 +26,7 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 if {$route_repair} {
   estimate_parasitics -global_routing
   read_flow_constraints_propagated
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_nets
   repair_timing -setup -skip_last_gasp -setup_margin $setup_margin_routed
   repair_timing -hold -hold_margin $hold_margin_routed
   detailed_placement

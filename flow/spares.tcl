@@ -48,7 +48,19 @@ foreach name $spare_set {
   set master [$db findMaster $name]
   set set_area [expr {$set_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set group_cells [expr {max(1, int(round($spare_share * $cell_area * [llength $spare_set] / ([llength $points] * $set_area))))}]
+set group_cells [expr {max(1, int(ceil($spare_share * $cell_area * [llength $spare_set] / ([llength $points] * $set_area))))}]
+
+# A group whose point lies in a fence joins the fence's group, so that legalisation keeps it there.
+proc fence_group {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return ""
+}
 
 set tie_master [$db findMaster [lindex $tie_low 0]]
 set spare_area 0.0
@@ -56,10 +68,12 @@ set spares {}
 foreach point $points {
   lassign $point x y column row
   set prefix "spare_${column}_$row"
+  set group [fence_group $x $y]
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
   lappend spares $tie
+  if {$group ne ""} { $group addInst $tie }
   set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm [lindex $tie_low 1]] connect $tie_net
   for {set index 0} {$index < $group_cells} {incr index} {
@@ -71,6 +85,7 @@ foreach point $points {
       if {[$iterm isInputSignal]} { $iterm connect $tie_net }
     }
     lappend spares $inst
+    if {$group ne ""} { $group addInst $inst }
     set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }

@@ -172,7 +172,9 @@ if {$level eq "bf_part"} {
 } else {
   set block_width [um [[[ord::get_db] findMaster $partition] getWidth]]
   lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-  set strip_top [expr {$core_y0 + $io_strip_rows * $row_height}]
+  set strip_property [odb::dbDoubleProperty_find $block io_strip_top]
+  if {$strip_property eq "NULL"} { error "the floorplan has no io_strip_top property" }
+  set strip_top [$strip_property getValue]
   set spine [list [expr {$core_x0 + $block_width}] $strip_top [expr {$core_x1 - $block_width}] $core_y1]
   set regions [dict create strip [list $core_x0 $core_y0 $core_x1 $strip_top] spine $spine]
   set targets [dict create strip $top_utilization spine $top_utilization]

@@ -76,7 +76,9 @@ if {$level eq "bf_part"} {
   set regions [dict create band [list [list $die_x0 $south_top $die_x1 $north_bottom] $band_utilization]]
 } else {
   set block_width [um [[[ord::get_db] findMaster $partition] getWidth]]
-  set strip_top [expr {$core_y0 + $io_strip_rows * $row_height}]
+  set strip_property [odb::dbDoubleProperty_find $block io_strip_top]
+  if {$strip_property eq "NULL"} { error "the floorplan has no io_strip_top property" }
+  set strip_top [$strip_property getValue]
   set regions [dict create \
     spine [list [list [expr {$core_x0 + $block_width}] $strip_top [expr {$core_x1 - $block_width}] $core_y1] $top_utilization] \
     strip [list [list $core_x0 $core_y0 $core_x1 $strip_top] $top_utilization]]

@@ -17,6 +17,7 @@ lassign [count_cells] cells buffers cell_area
 # the outline follows from the partition's abstract: two columns either side of the spine, over the
 # pixel band and the i/o strip
 set db [ord::get_db]
+set block [ord::get_db_block]
 set block_master [$db findMaster $partition]
 set block_width [ord::dbu_to_microns [$block_master getWidth]]
 set block_height [ord::dbu_to_microns [$block_master getHeight]]
@@ -25,13 +26,50 @@ set sram_height [ord::dbu_to_microns [[$db findMaster $sram_master] getHeight]]
 # both partition rows see the TopMetal2 straps at one phase
 set row_pitch [expr {ceil(($block_height + $row_gap_min) / $grid_tm2_pitch) * $grid_tm2_pitch}]
 set row_gap [expr {$row_pitch - $block_height}]
-
-set io_strip [expr {$io_strip_rows * $row_height}]
-set core_width [snap [expr {2 * $block_width + $spine_width}] $site_width]
-set core_height [expr {$io_strip + $pixel_halo + $sram_height + $pixel_gap + 2 * $block_height + $row_gap}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin_x [expr {ceil($ring_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($ring_margin / $row_height) * $row_height}]
+
+# The spine's busiest cut lies below the south partition row. It carries every net of the partitions'
+# pins but the partial sums and the clock, and the final sum on its way to the pixel banks.
+set cut_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[string match $partial_sum_pins $pin] || $pin in $clock_ports} continue
+    dict set cut_nets [$net getName] 1
+  }
+}
+set final_sum 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  foreach pattern $final_adder_patterns {
+    if {[string match $pattern [$inst getName]]} { incr final_sum; break }
+  }
+}
+if {![dict size $cut_nets] || !$final_sum} { error "no partition nets or no final sum registers found" }
+set cut_count [expr {[dict size $cut_nets] + $final_sum}]
+
+# Metal2 and Metal4 run north-south, and the spine takes a share of their tracks for the cut
+set vertical_tracks_per_um 0.0
+foreach layer $spine_vertical_layers {
+  set vertical_tracks_per_um [expr {$vertical_tracks_per_um + 1.0 / [lindex [dict get $tracks $layer] 1]}]
+}
+set spine_width [snap [expr {$cut_count / ($spine_track_share * $vertical_tracks_per_um) + 2 * $spine_halo}] $site_width]
+set core_width [snap [expr {2 * $block_width + $spine_width}] $site_width]
+
+# The rest of the top's rows make up the i/o strip along the whole width. The top's logic grows by
+# scan, port buffers and repair from synthesis to placement.
+set placed_area [expr {$cell_area * $top_placement_growth}]
+set rows_needed [expr {$placed_area / $top_utilization}]
+set spine_length [expr {$pixel_halo + $sram_height + $pixel_gap + 2 * $block_height + $row_gap}]
+set spine_rows [expr {($spine_width - 2 * $spine_halo) * $spine_length}]
+set io_strip_rows [expr {max($io_strip_rows_min, int(ceil(($rows_needed - $spine_rows) / $core_width / $row_height)))}]
+set io_strip [expr {$io_strip_rows * $row_height}]
+
+set core_height [expr {ceil(($io_strip + $spine_length) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -47,6 +85,16 @@ note [format "cells after synthesis %d, of which buffers %d, area %.0f um2" $syn
 note [format "cells without abc buffers %d, area %.0f um2" $unbuffered_cells $unbuffered_area]
 note [format "cells with one tie cell a load %d, area %.0f um2" $cells $cell_area]
 note [format "partition %.2f x %.2f um, row gap %.2f um" $block_width $block_height $row_gap]
+note [format "busiest spine cut %d nets (%d at the partitions' pins, %d final sum), %.2f tracks a um" \
+  $cut_count [dict size $cut_nets] $final_sum $vertical_tracks_per_um]
+note [format "spine %.2f um wide, %.2f nets a track at its cut" $spine_width \
+  [expr {$cut_count / (($spine_width - 2 * $spine_halo) * $vertical_tracks_per_um)}]]
+note [format "placed area %.0f um2 needs %.0f um2 of rows, spine %.0f um2, i/o strip %d rows" \
+  $placed_area $rows_needed $spine_rows $io_strip_rows]
 note [format "die %.2f x %.2f um, aspect ratio %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# later stages and the checks find the strip by this property
+set block [ord::get_db_block]
+odb::dbDoubleProperty_create $block io_strip_top [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + $io_strip}]
 
 save_checkpoint 2_floorplan

@@ -17,7 +17,9 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-set io_strip [expr {$core_y0 + $io_strip_rows * $row_height}]
+set strip_property [odb::dbDoubleProperty_find $block io_strip_top]
+if {$strip_property eq "NULL"} { error "the floorplan has no io_strip_top property" }
+set io_strip [$strip_property getValue]
 set spine_west [expr {$core_x0 + $block_width}]
 set spine_east [expr {$core_x1 - $block_width}]
 set pixel_y [expr {$io_strip + $pixel_halo}]
@@ -136,12 +138,8 @@ dict for {adder pattern} $row_adder_patterns {
   dict set fences $adder [list [llength $members] $area $y0 $height]
 }
 
-# The final adder's registers stand at the spine's foot, where the compound adds at the pixel banks
-# read them. Left free, the placer kept them beside the south row adder, 900 um from their loads.
-lassign [fence_members $final_adder_patterns] members area
-set height [expr {ceil($area / ($adder_density * $fence_width) / $row_height) * $row_height}]
-create_fence final_adder $members $io_strip $height
-dict set fences final_adder [list [llength $members] $area $io_strip $height]
+# The final adder is left to the placer, which puts it between the row adders and the pixel banks. Each
+# bank registers the final sum at its pins, so the sum has a cycle for its way south.
 
 # pins along the south edge in the order of the pin file: the foot's sections centred on the spine,
 # those before them packed to the west and those after packed to the east

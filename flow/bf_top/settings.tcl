@@ -14,14 +14,18 @@ set abc_load_ff 6.0
 # floorplan
 # the supply ring runs in this margin all round the core
 set ring_margin 20.16
-# At 320 um the spine and an I/O strip of 21 rows overflowed global route by 26,795 (load bus and
-# pixel-bank read data), so both are widened
-set spine_width 400.0
-set io_strip_rows 30
+# The spine takes this share of the raw Metal2 and Metal4 tracks for its busiest cut. The 400 um spine
+# routed at 0.32 with its logic at 27%, and a 320 um one overflowed at 0.39.
+set spine_vertical_layers {Metal2 Metal4}
+set spine_track_share 0.36
+# placed logic area over the area after synthesis, from the top's placement at two lanes
+# (411,598 um2 placed against 330,099 um2)
+set top_placement_growth 1.25
+set top_utilization 0.52
+set io_strip_rows_min 8
 set pixel_halo 10.0
 set pixel_gap 20.0
 set row_gap_min 40.0
-set top_utilization 0.52
 
 # macros and pins
 set partition_orientations {u_part0 R0 u_part1 MY u_part2 R0 u_part3 MY}
@@ -74,6 +78,12 @@ set setup_margin_routed 0.2
 set hold_margin_routed 0.03
 set slew_margin 20
 set cap_margin 20
+# The spine's and strip's nets run for millimetres. They get repeaters every 1,000 um from placement
+# on, a little under the 1,480 um that repair finds best for delay, so that a detour in routing still
+# meets the slew and capacitance limits. Repair leaves out the weakest buffer, whose chains on those
+# nets reached 1.3 ns of slew once routed.
+set repair_wire_length 1000
+lappend dont_use_cells sg13g2_buf_1
 
 # timing
 set report_paths 10
