@@ -87,19 +87,25 @@ if {$routing ne [list $lowest $highest]} {
   pass "signal routing on $signal_layers"
 }
 if {[llength $wrong]} { fail "signal pins outside $signal_layers: [lrange $wrong 0 4]" } else { pass "signal pins within $signal_layers" }
+# The pads that a via stack leaves on the layers it passes (0.72 x 0.2 um on Metal3) are not straps, so
+# only shapes of 2 um or longer count as a grid layer's.
 set supply_layers {}
+set pads {}
+set strap_length [expr {2 * [$block getDbUnitsPerMicron]}]
 foreach name $power_nets {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} { dict set supply_layers [[$box getTechLayer] getName] 1 }
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {max([$box getDX], [$box getDY]) >= $strap_length} { dict set supply_layers $layer 1 } else { dict incr pads $layer }
     }
   }
 }
 set supply_layers [lsort [dict keys $supply_layers]]
 if {$supply_layers ne [lsort $grid_layers]} {
-  fail "supply shapes on $supply_layers, expected $grid_layers"
+  fail "supply straps on $supply_layers, expected $grid_layers"
 } else {
-  pass "supply shapes on $supply_layers"
+  pass "supply straps on $supply_layers, and via stack pads [expr {[dict size $pads] ? $pads : {on no layer}}]"
 }
 
 # pins: on the planned edge and in the order of the pin file
