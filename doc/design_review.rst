@@ -50,12 +50,12 @@ the plan against the requirements.
      - At L = 3 the 256 rows of a column do not divide into row groups.
      - blocks throughput at L = 3
      - Groups never span columns, the last group has one active lane, and the compute phase takes 5,504 cycles.
-     - the ``LANES`` elaboration check in ``bf_part`` and the model's lane-count test (pass); no run at L = 3, since L = 2 was set
+     - the ``LANES`` elaboration check in ``bf_part`` and the model's lane-count test at L = 1, 2 and 3 (pass); no bench run at L = 2 or 3, since L = 1 is set
    * - R8
      - Lanes after lane 0 have no square-root-free start value.
      - costs throughput
      - One recursion chain per channel steps one row at a time, and lane ``i`` uses the value after ``i`` steps.
-     - the model's recursion test and every pixel compared at the first rows (pass)
+     - the model's recursion test (pass) and, at L = 2, every pixel compared at the first rows; at L = 1 there is no lane after lane 0, so no bench run exercises the chained steps
    * - R9
      - The delay unit cannot take L chained recursion steps in the command path.
      - costs timing
@@ -104,5 +104,81 @@ the plan against the requirements.
    * - N3
      - The top cannot reach 52% utilization with a spine wide enough for its tracks.
      - costs area
-     - None yet. The spine and the I/O strip are measured at 32% and 43% in run placement-1, and the item is listed as open.
-     - ``scripts/check_floorplan.tcl`` on the placed top (fails, listed)
+     - The spine's width follows from its busiest cut's track count and the I/O strip's height from the rows that the top's logic needs at 52%. The register file, BIST controller, sequencer and configuration are placed along the spine, and the strip keeps what must stand at the pixel banks and the ports.
+     - ``scripts/check_floorplan.tcl`` on the placed top (run top-10: spine 0.526, strip 0.529 against 0.52 +-0.03, pass)
+
+One-lane size and outline
+-------------------------
+
+The plan's section on size and outline after the first full pass, which set
+``LANES`` to 1 and the outline goals, was reviewed in the same way before its
+goals were fixed. These are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The top's logic area was taken from a placement without scan flops, so the outlines it gave would have placed at 61% and 65%.
+     - blocks a requirement
+     - The area is scaled from the scanned placement at two lanes, about 380,000 um2 at one lane, which needs about 730,000 um2 of rows at 52% whatever the split between spine and strip.
+     - ``scripts/check_floorplan.tcl`` utilization per region on the placed top (run top-10, pass)
+   * - S2
+     - An I/O strip of 8 to 16 rows cannot hold the registers at the pixel banks' pins, the tile output and the register file (about 106,000 um2 of flops, 101% of an 8-row strip).
+     - blocks placement
+     - The strip keeps only what must stand at the banks' pins and the ports, and is sized from what the spine leaves; the register file, BIST controller, sequencer and configuration move into the spine.
+     - strip utilization of the placed top (run top-10: 15 rows at 0.529, pass)
+   * - S3
+     - A spine of 200 to 270 um carries about 440 nets at its busiest cut, 0.38 to 0.52 nets a raw north-south track, against 0.32 for the spine that routed and 0.39 for one that overflowed.
+     - blocks routing
+     - The spine holds most of the top's logic, so it can be as wide as its tracks need and still be full. Its width is 421 nets over 0.36 of the raw tracks (288.48 um).
+     - the top's global route (run top-10: overflow 0; the cut between the partition rows carries 684 nets, 285 on Metal2 and 410 on Metal4)
+   * - S4
+     - A 270 um spine over an 8-row strip is 3,511 x 1,988 um, 1.77:1, outside the band of 1.44 to 1.76.
+     - costs a target
+     - The splits are given with their ratios, and the floorplan stage reports the ratio it builds.
+     - the floorplan report and the checklist's outline (run top-10: 3,529.44 x 2,014.74 um, 1.75, pass)
+   * - S5
+     - The outline ceilings did not nest: a partition three rows taller moves the partition rows' pitch from 870 to 900 um and adds about 146,000 um2 of die, over the top's first ceiling.
+     - costs a target
+     - The partition's ceiling is 1,335,000 um2 (four more rows) and the top's 7,250,000 um2, which covers one pitch step.
+     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,662 um2, run synthesis-2; top 7,110,904 um2, run top-10)
+
+Changed top floorplan
+---------------------
+
+The floorplan that sizes the spine from its busiest cut and the I/O strip from
+the rows left at 52% was reviewed by one reviewer who had only the requirements
+and the specification's floorplan section. The reviewer recomputed the outline,
+the spine and strip, the row pitch and gap and the read margin, and found them
+right. Three findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N4
+     - The cut count assumes the final sum, not both row sums, crosses below the south row. If the unplaced final adder lands below that cut, 464 nets cross (0.40 a track), and the register file above it would add the AXI4-Lite port (503 nets, 0.43).
+     - blocks sign-off
+     - The cuts are measured on the placed netlist's global routes. The placer put the final adder in the spine beside the south row's lower half (y 318 to 643 um, below the row adder at 669 to 733 um), so the final sum is what crosses, and the register file along the spine from its foot.
+     - the top's global route (run top-10: overflow 0; nets crossing the spine below the south row 563, between the rows 684, at the pixel band 638, the spine's own nets included)
+   * - N5
+     - A ratio of 1.75 is not about 1.6, and the width cannot shrink below two partitions and the spine.
+     - costs a target
+     - None. The plan reads "about 1.6:1" as within 10% (1.44 to 1.76), and adding 191 um of height would pull the top below 52%.
+     - the checklist's outline (run top-10: 1.75)
+   * - N6
+     - The top's TopMetal1 does not cross the pixel band or the gap between the partition rows, so the south partitions are fed from the south taps over long TopMetal2 runs, and the pixel banks are fed over Metal5.
+     - blocks a requirement
+     - None before the drop is measured. The Metal5 straps are the pixel banks' macro grid, since their supply pins are upright on Metal4, as in the partition. The drop along the TopMetal2 runs is the top's sign-off IR check at its six taps.
+     - the top's ``ir`` check against its 0.96% share (open until the top's full sign-off)

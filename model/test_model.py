@@ -68,6 +68,8 @@ def check_window():
         start = model.window_start(lane0_index)
         for index in range(lane0_index - 10, lane0_index + 12):
             assert model.window_offset(index, start) == window_reference(lane0_index, index)
+        # lane 0 sets the window, so at L = 1, where every lane is lane 0, no term can overflow
+        assert model.window_offset(lane0_index, start) in (None, 0, 1), f"lane 0 at {lane0_index} overflows"
 
 
 def check_sample_memory():
@@ -199,6 +201,10 @@ def check_registers():
 
 
 def check_cycles():
+    # the specification: 2,048 load cycles, 8 x 8 x ceil(256 / L) compute cycles, 26 of drain
+    for lanes in (1, 2, 3):
+        assert model.angle_cycles(lanes) == 2048 + 8 * 8 * -(-256 // lanes) + 26
+    assert model.angle_cycles(1) == 18458
     assert model.angle_cycles(2) == 10266
     assert model.compute_cycles(1) == 16384
     assert model.compute_cycles(2) == 8192
@@ -221,24 +227,68 @@ def stored_pixels(name):
 
 
 def check_lanes():
+    # pixels do not depend on LANES unless a window overflows; the stored cases hold L = gen_cases.LANES
     cases = {case.name: case for case in gen_cases.CASES}
-    runs = [(cases["short"], 1), (cases["short"], 3), (cases["tiles2"], 1), (cases["tiles2"], 3),
-            (cases["window_overflow"], 1), (cases["window_overflow"], 2)]
+    others = [lanes for lanes in (1, 2, 3) if lanes != gen_cases.LANES]
+    runs = [(cases[name], lanes) for name in ("short", "tiles2") for lanes in others]
+    runs += [(cases["window_overflow"], lanes) for lanes in (1, 2, 3)]
     with ProcessPoolExecutor(max_workers=gen_cases.WORKERS) as pool:
         results = list(pool.map(lanes_run, *zip(*runs)))
     outcome = {(name, lanes): (tiles, win_ovf) for name, lanes, tiles, win_ovf in results}
     for name in ("short", "tiles2"):
         expected = stored_pixels(name)
-        for lanes in (1, 3):
+        for lanes in others:
             tiles, win_ovf = outcome[(name, lanes)]
             pixels = [word for tile in tiles for word in tile]
             assert win_ovf == 0, f"{name} at L = {lanes} overflows"
             assert pixels == expected, f"{name} at L = {lanes} differs from expect.hex (L = {gen_cases.LANES})"
+    # the window_overflow configuration overflows with a second lane and never at one lane
     single, single_overflow = outcome[("window_overflow", 1)]
-    double, double_overflow = outcome[("window_overflow", 2)]
-    assert single_overflow == 0 and double_overflow == 1
-    assert single != double
-    assert [word for tile in double for word in tile] == stored_pixels("window_overflow")
+    assert single_overflow == 0, "window_overflow overflows at L = 1"
+    for lanes in (2, 3):
+        tiles, overflow = outcome[("window_overflow", lanes)]
+        assert overflow == 1, f"window_overflow does not overflow at L = {lanes}"
+        assert tiles != single, f"window_overflow at L = {lanes} gives the pixels of L = 1"
+    stored, _ = outcome[("window_overflow", gen_cases.LANES)]
+    assert [word for tile in stored for word in tile] == stored_pixels("window_overflow")
+
+
+def check_edges():
+    # the edges case reaches both ends of the sample memory, by the specification's formulas
+    case = {case.name: case for case in gen_cases.CASES}["edges"]
+    assert case.tiles == 1 and len(case.angles) == 1
+    found = {"valid at 0": 0, "valid at 510": 0, "below 0": 0, "at 511": 0, "above 511": 0, "clamped": 0}
+    positions = [0] * 8
+    for column in range(model.COLUMNS):
+        for element in range(model.CHANNELS):
+            offset = abs(case.x_origin + column * case.col_pitch - element * case.elem_pitch)
+            found["clamped"] += offset > 4095
+            for row in range(model.ROWS):
+                delay, _ = direct_delay(case, case.angles[0], column, element, row)
+                index = delay // 16
+                if delay < 0:
+                    found["below 0"] += 1
+                elif index == 511:
+                    found["at 511"] += 1
+                elif index > 511:
+                    found["above 511"] += 1
+                else:
+                    found["valid at 0"] += index == 0
+                    found["valid at 510"] += index == 510
+                    positions[index % 8] += delay % 16 != 0
+    assert all(found.values()), f"edges misses {[name for name, count in found.items() if not count]}"
+    assert all(positions), f"edges misses gather positions {[p for p, count in enumerate(positions) if not count]}"
+    assert all(word for word in stored_pixels("edges")), "edges has a zero pixel"
+
+    # the generator's own check refuses a case that misses an edge
+    short = {case.name: case for case in gen_cases.CASES}["short"]
+    _, config, result = gen_cases.simulate(short)
+    try:
+        gen_cases.check_edges(short, gen_cases.edge_counts(config), result)
+    except ValueError as error:
+        assert "sample index 510" in str(error) and "at 511" in str(error), str(error)
+    else:
+        raise AssertionError("gen_cases.check_edges passes the short case, which reaches no sample past 266")
 
 
 def check_cases():
@@ -252,7 +302,16 @@ def check_cases():
                 assert os.path.isfile(stored), f"{stored} is missing"
                 assert filecmp.cmp(stored, fresh, shallow=False), f"{stored} differs from a fresh generation"
     win_ovf = {name: overflow for name, _, _, overflow, _ in reports}
-    assert win_ovf == {"workload": 0, "angles16": 0, "tiles2": 0, "window_overflow": 1, "short": 0}
+    # with one lane no window can overflow; the window_overflow case overflows with two or three
+    expected = {case.name: 0 for case in gen_cases.CASES}
+    expected["window_overflow"] = int(gen_cases.LANES > 1)
+    assert win_ovf == expected, f"WIN_OVF {win_ovf}, expected {expected}"
+    for case in gen_cases.CASES:
+        with open(os.path.join(gen_cases.CASES_FOLDER, case.name, "meta.txt")) as file:
+            meta = file.read().splitlines()
+        assert f"lanes            {gen_cases.LANES}" in meta, f"{case.name}: meta.txt names another L"
+        assert f"expected WIN_OVF {expected[case.name]}" in meta, f"{case.name}: meta.txt expects another WIN_OVF"
+        assert f"angle cycles     {model.angle_cycles(gen_cases.LANES)} at L = {gen_cases.LANES} without stalls" in meta
 
 
 def direct_events(case):
@@ -352,6 +411,7 @@ CHECKS = (
     check_registers,
     check_cycles,
     check_lanes,
+    check_edges,
     check_direct,
     check_cases,
 )

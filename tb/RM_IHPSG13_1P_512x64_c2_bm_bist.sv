@@ -1,5 +1,16 @@
 `timescale 1ns / 1ps
 
+// State that a bench gives every macro model. core_reset is set for each clock edge at which the
+// synchronized core reset has held the block's registers clear for the whole cycle before it, where
+// the interface specification (section Resets) has the partitions, the pixel path and BIST idle.
+// A bench that never sets it judges nothing by it.
+package bf_sram_model_state;
+  bit    core_reset = 0;
+  int      errors = 0;
+  string   first_error;
+  realtime first_error_time;
+endpackage
+
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -100,6 +111,16 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     if (A_MEN || A_BIST_MEN) begin
+      if (bf_sram_model_state::core_reset) begin
+        bf_sram_model_state::errors++;
+        if (bf_sram_model_state::errors == 1) begin
+          bf_sram_model_state::first_error = $sformatf("%m: A_MEN %0d A_BIST_MEN %0d while the core reset holds the block idle",
+                                                        A_MEN, A_BIST_MEN);
+          bf_sram_model_state::first_error_time = $realtime;
+        end
+      end
+      assert (!bf_sram_model_state::core_reset)
+        else $error("%m: access at %0.3f ns, while the core reset holds the block idle", $realtime);
       last_access_time = $realtime;
       assert ($realtime < 16 * period_ns || $realtime - enable_change_time > 1.5 * period_ns)
         else $error("%m: access at %0.3f ns, in the cycle after A_BIST_EN changed at %0.3f ns",

@@ -4,8 +4,15 @@ module bf_tb;
 
   localparam int PIXELS = 2048;
   localparam int BEATS = 2048;
-  localparam int ANGLE_CYCLES = 10266;
   localparam int BIST_CYCLES = 10 * 512 + 8;
+
+  // LANES as the specification sets it. An angle takes 2,048 load cycles, 8 x 8 x ceil(256 / L)
+  // compute cycles and 26 cycles of drain; every case's meta.txt must name the same L and period.
+  localparam int LANES = 1;
+  localparam int ANGLE_CYCLES = BEATS + 8 * 8 * ((256 + LANES - 1) / LANES) + 26;
+
+  // one tile of one angle and its readout without stalls
+  localparam int FRAME_CYCLES = ANGLE_CYCLES + PIXELS;
 
   localparam logic [11:0] ADDRESS_ID          = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL        = 12'h004;
@@ -28,6 +35,7 @@ module bf_tb;
 
   localparam int BUSY = 0;
   localparam int BIST_BUSY = 1;
+  localparam int WIN_OVF = 4;
   localparam int CORE_RESET = 6;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -239,7 +247,7 @@ module bf_tb;
     string   first;
     realtime first_time;
 
-    total = errors + axi.errors + source.errors + sink.errors + sink.mismatches;
+    total = errors + axi.errors + source.errors + sink.errors + sink.mismatches + bf_sram_model_state::errors;
     first = first_error;
     first_time = (errors > 0) ? first_error_time : 1.0e18;
     if (axi.errors > 0 && axi.first_error_time < first_time) begin
@@ -253,6 +261,10 @@ module bf_tb;
     if (sink.errors > 0 && sink.first_error_time < first_time) begin
       first = sink.first_error;
       first_time = sink.first_error_time;
+    end
+    if (bf_sram_model_state::errors > 0 && bf_sram_model_state::first_error_time < first_time) begin
+      first = bf_sram_model_state::first_error;
+      first_time = bf_sram_model_state::first_error_time;
     end
     if (sink.mismatches > 0)
       $display("pixel mismatches: %0d, first at %s", sink.mismatches, sink.first_mismatch);
@@ -271,6 +283,29 @@ module bf_tb;
     finish();
     @(posedge clk_sample);
   endtask
+
+  // a run's cycles without stalls, from the frames that it runs, with a quarter more and 10,000
+  // cycles for its register traffic, resets and BIST
+  function automatic longint watchdog_for(string test);
+    longint cycles;
+
+    case (test)
+      "workload":        cycles = 2 * ANGLE_CYCLES + PIXELS;
+      "angles16":        cycles = 16 * ANGLE_CYCLES + PIXELS;
+      "backpressure":    cycles = 3 * FRAME_CYCLES;
+      "axi":             cycles = 2 * FRAME_CYCLES;
+      "bist_mode":       cycles = BIST_CYCLES + FRAME_CYCLES;
+      "bist_reg":        cycles = BIST_CYCLES + FRAME_CYCLES;
+      "bist_fault":      cycles = BIST_CYCLES;
+      "reset_core":      cycles = 3 * FRAME_CYCLES;
+      "reset_axi":       cycles = 2 * FRAME_CYCLES;
+      "reset_min":       cycles = 5 * FRAME_CYCLES;
+      "window_overflow": cycles = 2 * FRAME_CYCLES;
+      "tiles2":          cycles = 2 * (2 * ANGLE_CYCLES + PIXELS);
+      default:           cycles = -1;
+    endcase
+    return (cycles < 0) ? -1 : cycles + cycles / 4 + 10_000;
+  endfunction
 
   always @(posedge clk_sample) begin
     if (cycle > watchdog_cycles) begin
@@ -307,6 +342,22 @@ module bf_tb;
     if (bist_done && rst_n)
       bist_done_sticky = 1;
   end
+
+  // core reset as the macros see it
+  // bf_reset_sync asserts the core reset after the second clk edge that samples rst_n low, and
+  // releases it after the second that samples it high, so a register is held clear through the
+  // cycle before edge j when rst_n was low at edge j - 2. The SRAM models flag any access at such
+  // an edge. The flag changes at the falling edge, away from the edges that the models sample.
+  bit rst_n_edge1 = 1;
+  bit rst_n_edge2 = 1;
+
+  always @(posedge clk) begin
+    rst_n_edge2 = rst_n_edge1;
+    rst_n_edge1 = rst_n;
+  end
+
+  always @(negedge clk)
+    bf_sram_model_state::core_reset = !rst_n_edge2;
 
   // register map
   function automatic int register_kind(logic [11:0] address);
@@ -579,6 +630,46 @@ module bf_tb;
   int unsigned case_seed;
   int          case_tiles = 0;
   int          case_angles = 0;
+  int          case_win_ovf = -1;
+
+  // the value after key on a line of meta.txt, as in "expected WIN_OVF 0"
+  function automatic bit meta_value(string line, string key, output int value);
+    int count;
+
+    value = -1;
+    if (line.len() <= key.len() || line.substr(0, key.len() - 1) != key)
+      return 0;
+    count = $sscanf(line.substr(key.len(), line.len() - 1), "%d", value);
+    return count == 1;
+  endfunction
+
+  // L, the angle period and the expected WIN_OVF of a case, which its meta.txt states
+  task automatic read_meta(string folder);
+    int    file;
+    string line;
+    int    value;
+    int    lanes;
+    int    cycles;
+
+    lanes = -1;
+    cycles = -1;
+    case_win_ovf = -1;
+    file = $fopen({folder, "meta.txt"}, "r");
+    if (file == 0)
+      fatal($sformatf("%smeta.txt cannot be read", folder));
+    while ($fgets(line, file) > 0) begin
+      if (meta_value(line, "lanes ", value))
+        lanes = value;
+      else if (meta_value(line, "expected WIN_OVF ", value))
+        case_win_ovf = value;
+      else if (meta_value(line, "angle cycles ", value))
+        cycles = value;
+    end
+    $fclose(file);
+    if (lanes != LANES || cycles != ANGLE_CYCLES || !(case_win_ovf inside {0, 1}))
+      fatal($sformatf("%smeta.txt gives L = %0d, %0d cycles an angle and WIN_OVF %0d; the bench has L = %0d and %0d cycles",
+                      folder, lanes, cycles, case_win_ovf, LANES, ANGLE_CYCLES));
+  endtask
 
   task automatic load_case(string name, bit with_expected = 1);
     string       folder;
@@ -620,7 +711,9 @@ module bf_tb;
     end
     if (with_expected && !sink.load({folder, "expect.hex"}, case_tiles))
       fatal($sformatf("%sexpect.hex cannot be read", folder));
-    $display("case %s: %0d tiles, %0d angles, seed %08h", name, case_tiles, case_angles, case_seed);
+    read_meta(folder);
+    $display("case %s: %0d tiles, %0d angles, seed %08h, expected WIN_OVF %0d", name, case_tiles, case_angles, case_seed,
+             case_win_ovf);
   endtask
 
   // configuration of the case, and the reset value of every register that it leaves out
@@ -713,7 +806,7 @@ module bf_tb;
     realtime end_ns;
 
     run_case("workload");
-    check_register(ADDRESS_STATUS, 0, 32'h7f, "workload status");
+    check_register(ADDRESS_STATUS, case_win_ovf << WIN_OVF, 32'h7f, "workload status");
     if (case_angles < 2 || source.events_done < 2)
       fatal("workload: two angles are needed for the angle figures");
 
@@ -731,7 +824,7 @@ module bf_tb;
     longint longest;
 
     run_case("angles16");
-    check_register(ADDRESS_STATUS, 0, 32'h7f, "angles16 status");
+    check_register(ADDRESS_STATUS, case_win_ovf << WIN_OVF, 32'h7f, "angles16 status");
     check_angle_cycles(longest);
   endtask
 
@@ -739,7 +832,7 @@ module bf_tb;
     source.stall_percent = 30;
     sink.stall_percent = 40;
     run_case("short", 3);
-    check_register(ADDRESS_STATUS, 0, 32'h7f, "backpressure status");
+    check_register(ADDRESS_STATUS, case_win_ovf << WIN_OVF, 32'h7f, "backpressure status");
   endtask
 
   task automatic test_axi();
@@ -1127,11 +1220,55 @@ module bf_tb;
     wait_frame();
   endtask
 
+  // STATUS.WIN_OVF read every 256 cycles while a frame runs: it is sticky, so once set it stays set,
+  // and it is never set in a frame whose case expects it clear
+  task automatic frame_with_win_ovf(string what);
+    bit          waiting;
+    bit          seen;
+    int          reads;
+    logic [31:0] status;
+
+    waiting = 1;
+    seen = 0;
+    reads = 0;
+    // the frame's end is read after the polling has stopped, since both use the one access server
+    fork
+      begin
+        `WAIT_FOR(sink.frame_done(), frame_cycles(1), {frame_case, " frame"})
+        waiting = 0;
+      end
+      while (waiting) begin
+        read_status(status);
+        reads++;
+        if (status[WIN_OVF] && case_win_ovf == 0)
+          fail($sformatf("%s: STATUS 0x%02h has WIN_OVF set in read %0d of the frame, the case expects it clear",
+                         what, status, reads));
+        if (seen && !status[WIN_OVF])
+          fail($sformatf("%s: STATUS 0x%02h, WIN_OVF fell in read %0d of the frame", what, status, reads));
+        seen |= status[WIN_OVF];
+        clock_cycles(256);
+      end
+    join
+    wait_status_bit(BUSY, 0, 20, {frame_case, " end of frame"});
+    $display("case %s: %0d pixels compared, frame took %0d cycles, STATUS read %0d times in the frame",
+             frame_case, sink.pixel, cycle - frame_start_cycle, reads);
+    check_register(ADDRESS_STATUS, case_win_ovf << WIN_OVF, 32'h7f, what);
+  endtask
+
+  // With one lane no window can overflow, so the window_overflow configuration leaves WIN_OVF
+  // clear, as its meta.txt says. The edges case follows, with delays at both ends of the sample
+  // memory and clamped lateral distances, every pixel compared.
   task automatic test_window_overflow();
-    run_case("window_overflow");
-    check_register(ADDRESS_STATUS, 32'h10, 32'h7f, "window overflow");
+    load_case("window_overflow");
+    program_case();
     start_frame();
-    check_register(ADDRESS_STATUS, 32'h01, 32'h7f, "WIN_OVF cleared by START");
+    frame_with_win_ovf("window overflow");
+
+    load_case("edges");
+    program_case();
+    start_frame();
+    check_register(ADDRESS_STATUS, 32'h01, 32'h7f, "WIN_OVF clear after START");
+    frame_with_win_ovf("edges");
   endtask
 
   task automatic test_tiles2();
@@ -1175,22 +1312,11 @@ module bf_tb;
     source.seed(next_random());
     sink.seed(next_random());
 
-    case (test_name)
-      "workload":        watchdog_cycles = 40_000;
-      "angles16":        watchdog_cycles = 200_000;
-      "backpressure":    watchdog_cycles = 60_000;
-      "axi":             watchdog_cycles = 60_000;
-      "bist_mode":       watchdog_cycles = 40_000;
-      "bist_reg":        watchdog_cycles = 50_000;
-      "bist_fault":      watchdog_cycles = 20_000;
-      "reset_core":      watchdog_cycles = 70_000;
-      "reset_axi":       watchdog_cycles = 60_000;
-      "reset_min":       watchdog_cycles = 150_000;
-      "window_overflow": watchdog_cycles = 30_000;
-      "tiles2":          watchdog_cycles = 70_000;
-      default:           fatal($sformatf("unknown test %s", test_name));
-    endcase
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if (watchdog_for(test_name) < 0)
+      fatal($sformatf("unknown test %s", test_name));
+    watchdog_cycles = watchdog_for(test_name);
+    $display("test %s, seed %0d, clk period %0.3f ns, L = %0d, %0d cycles an angle, watchdog after %0d cycles",
+             test_name, seed, period_ns, LANES, ANGLE_CYCLES, watchdog_cycles);
 
     // power-up reset
     bist_mode = (test_name == "bist_mode");
