@@ -91,7 +91,7 @@
   },
   "goal": {
     "figure": "bench_angle_cycles",
-    "claimed": 10266
+    "claimed": 18458
   },
   "lineage": {
     "kind": "own",

@@ -32,11 +32,11 @@ module bf_sequencer
 );
 
   // 19 drain cycles and six prepare cycles put the next angle's first beat
-  // 26 cycles after the compute phase, which gives 10,266 cycles an angle
+  // 26 cycles after the compute phase, which gives 18,458 cycles an angle
   localparam logic [4:0] DRAIN_LAST = 5'd18;
 
-  // prepare runs three cycles past the last configuration write, so that
-  // the partitions take cfg address 8 two cycles before cmd_start
+  // prepare runs three cycles past the last configuration request, so that
+  // the partitions take cfg address 8 one cycle before cmd_start
   localparam logic [3:0] PREPARE_LAST = 4'd11;
 
   typedef enum logic [2:0] {
