@@ -27,7 +27,7 @@ all: bf_part bf_top images
 bf_part: $(BUILD)/bf_part/reports/timing.txt
 bf_top: $(BUILD)/bf_top/reports/timing.txt
 abstract: $(PARTITION_VIEWS)
-handoff: $(foreach level,bf_part bf_top,$(foreach view,final.gds final.v final.spef final.def,$(BUILD)/$(level)/$(view))) \
+handoff: $(foreach level,bf_part bf_top,$(foreach view,final.gds final.v final.spef final_slow.spef final_fast.spef final.def,$(BUILD)/$(level)/$(view))) \
   $(HANDOFF_VIEWS)
 images: $(BUILD)/bf_part/placed.png $(BUILD)/bf_top/placed.png $(BUILD)/bf_part/routed.png $(BUILD)/bf_top/routed.png
 
@@ -124,7 +124,8 @@ $(BUILD)/%/keys/final: $(BUILD)/%/12_eco.odb $(BUILD)/%/keys/tools FORCE
 	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/final.odb: $(BUILD)/%/keys/final
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/13_final.log $(OPENROAD) flow/final.tcl
-$(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.def: $(BUILD)/%/final.odb
+$(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final_slow.spef $(BUILD)/%/final_fast.spef $(BUILD)/%/final.def: \
+  $(BUILD)/%/final.odb
 	@test -f $@
 
 # placed timing at the slow corner
@@ -215,7 +216,7 @@ ci-early: $(BUILD)/bf_part/6_global.odb $(BUILD)/bf_top/1_synth.v $(BUILD)/bf_pa
 	  --out $(SIGNOFF_OUT)/bf_top.early
 
 # the project's own checks on the final layouts and netlists
-flat-timing: $(foreach level,bf_part bf_top,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+flat-timing: $(foreach level,bf_part bf_top,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final_slow.spef $(BUILD)/$(level)/final_fast.spef)
 	BUILD=$(BUILD) REPORT_DIR=$(BUILD)/checks/flat_timing scripts/flat_timing.sh
 
 checklist: $(BUILD)/bf_part/final.odb $(BUILD)/bf_top/final.odb $(HANDOFF_VIEWS)

@@ -63,8 +63,9 @@ foreach name $partitions {
 # NO_SPEF=1 times the netlists without wires, for netlists that have no extraction yet
 set with_spef [expr {[setting NO_SPEF 0] ne "1"}]
 if {$with_spef} {
-  set top_spef [setting TOP_SPEF $build/bf_top/final.spef]
-  set part_spef [setting PART_SPEF $build/bf_part/final.spef]
+  # the flow's files for each corner, whose capacitance is scaled as sign-off scales it
+  set top_spef [setting TOP_SPEF $build/bf_top/final_$corner.spef]
+  set part_spef [setting PART_SPEF $build/bf_part/final_$corner.spef]
   foreach file [list $top_spef $part_spef] {
     if {![file readable $file]} { error "no parasitics: $file" }
   }
@@ -113,11 +114,89 @@ if {$with_spef} {
   section "parasitic annotation" "none read (NO_SPEF=1)"
 }
 
-# The sdc's port budgets count from the mean clock arrival at the registers, which the sourced
-# clock arrival procedures measure only on propagated clocks, so they are told the tree is built.
+# port reference
+# The sdc's port budgets count from the register nearest the mean clock arrival. The top's sign-off
+# times the partitions and pixel banks by their Liberty and leaves their registers out of that mean,
+# so their clock pins are held at 0 while the sdc is read and the flat session takes the same mean.
+# The sourced clock arrival procedures measure only on propagated clocks, so they are told the tree
+# is built.
+set banks [get_cells * -filter "ref_name == $sram_master"]
+set block_clock_pins [concat [get_pins [lmap name $partitions {string cat $name/clk}]] \
+  [get_pins -of_objects $banks -filter "lib_pin_name == A_CLK || lib_pin_name == A_BIST_CLK"]]
+if {[llength $block_clock_pins] != [llength $partitions] + 2 * [llength $banks] || ![llength $banks]} {
+  error "expected the clock pins of [llength $partitions] partitions and of the pixel banks, found [llength $block_clock_pins]"
+}
+
+# register clock pins that a clock reaches, in the top's own logic and in the blocks
+proc clocked_registers {} {
+  set counts {top 0 block 0}
+  foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} continue
+    set instance [get_cells -of_objects $pin]
+    set inside [expr {[lindex [split [get_full_name $pin] /] 0] in $::partitions ||
+      [get_property $instance ref_name] eq $::sram_master}]
+    dict incr counts [expr {$inside ? "block" : "top"}]
+  }
+  return $counts
+}
+
+set_case_analysis 0 $block_clock_pins
 set ::clock_tree_built 1
 read_sdc [setting SDC sdc/bf_top.$mode.sdc]
 set_propagated_clock [all_clocks]
+set measured [clocked_registers]
+set references {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set words [at_mean_arrival $name]
+  if {![dict exists $words -reference_pin]} { error "no register of the top's own logic is clocked by $name" }
+  dict set references $name [list [get_full_name [dict get $words -reference_pin]] [mean_clock_arrival $name]]
+}
+unset_case_analysis $block_clock_pins
+# OpenSTA keeps the drivers of the released pins in its endpoint list, as the dead ends they were while
+# the pins were held. Setting and removing a gating exception on the pins rebuilds the list.
+set_disable_inferred_clock_gating $block_clock_pins
+unset_disable_inferred_clock_gating $block_clock_pins
+set timed [clocked_registers]
+
+set table [format "%-6s %-48s %10s %10s" clock "reference register" "top mean" "all mean"]
+append table \n [format "%-6s %-48s %10s %10s" "" "" "(ns)" "(ns)"]
+dict for {name reference} $references {
+  lassign $reference pin mean
+  append table \n [format "%-6s %-48s %10.3f %10.3f" $name $pin $mean [mean_clock_arrival $name]]
+}
+append table \n\n [format "registers measured: %d in the top's own logic, %d in partitions and pixel banks" \
+  [dict get $measured top] [dict get $measured block]]
+append table \n [format "registers timed: %d in the top's own logic, %d in partitions and pixel banks" \
+  [dict get $timed top] [dict get $timed block]]
+section "port reference" $table
+if {[dict get $measured block] || [dict get $measured top] != [dict get $timed top]} {
+  fail "the port reference is not taken over exactly the top's own registers"
+}
+
+# the reference of every port delay as read
+set sdc_file $report_dir/$mode.$corner.sdc
+write_sdc -no_timestamp $sdc_file
+set stream [open $sdc_file]
+set used {}
+foreach line [split [read $stream] \n] {
+  if {[string first -reference_pin $line] < 0} continue
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name pin]} {
+    close $stream
+    error "cannot read the reference pin in '$line'"
+  }
+  dict set used $name $pin 1
+}
+close $stream
+foreach name [dict keys $references] {
+  if {![dict exists $used $name]} { fail "no port delay of $name counts from a register" }
+}
+dict for {name pins} $used {
+  set expected [lindex [dict get $references $name] 0]
+  foreach pin [dict keys $pins] {
+    if {$pin ne $expected} { fail "port delays of $name count from $pin, not from the top's reference $expected" }
+  }
+}
 
 lassign [capture {check_setup -verbose}] clean text
 section "check_setup" [expr {$clean ? "clean" : $text}]

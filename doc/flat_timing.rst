@@ -1,0 +1,193 @@
+Breccia-BF flat timing
+======================
+
+Breccia-BF is signed off in two levels. ``bf_part`` is signed off on its own
+layout, and ``bf_top`` is signed off with its four partition instances
+(``u_part0`` to ``u_part3``) and its four pixel banks timed by their Liberty
+models. Flat timing reads the final netlists and parasitics of both levels into
+one OpenSTA session, so that the paths through the partition pins are timed
+through the partition's own cells and wires instead of its model. It is run by
+``make flat-timing``, which calls ``scripts/flat_timing.sh``.
+
+Sessions
+--------
+
+The shell script starts one single-thread session of
+``scripts/flat_timing.tcl`` for each mode and corner, four at a time, and
+collects their results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Corners
+   * - ``func``
+     - ``sdc/bf_top.func.sdc``
+     - slow, fast
+   * - ``shift``
+     - ``sdc/bf_top.shift.sdc``
+     - slow, fast
+   * - ``bist``
+     - ``sdc/bf_top.bist.sdc``
+     - slow, fast
+
+Each session reads the kit's standard-cell and SRAM Liberty of its corner
+(slow 1.08 V and 125 C, fast 1.32 V and -40 C). The corner is passed to the
+constraints as ``SIGNOFF_ROLE``, which selects the ``aclk`` source latency.
+The typical corner is not timed.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Default
+     - Variable
+   * - partition netlist
+     - ``$BUILD/bf_part/final.v``
+     - ``PART_NETLIST``
+   * - top netlist
+     - ``$BUILD/bf_top/final.v``
+     - ``TOP_NETLIST``
+   * - partition parasitics
+     - ``$BUILD/bf_part/final_CORNER.spef``
+     - ``PART_SPEF``
+   * - top parasitics
+     - ``$BUILD/bf_top/final_CORNER.spef``
+     - ``TOP_SPEF``
+   * - constraints
+     - ``sdc/bf_top.MODE.sdc``
+     - ``SDC``
+
+``BUILD`` defaults to ``build`` and the reports go to ``REPORT_DIR``
+(``$BUILD/flat_timing`` by default, ``build/checks/flat_timing`` under make).
+The parasitics of each corner are the final stage's extraction with its
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off scales it. ``PATHS`` sets the number of paths listed in each report section (10).
+``NO_SPEF=1`` times the netlists without wires, which is meant for netlists
+that have not been extracted yet, and is marked ``none`` in the results.
+
+Linking and parasitics
+----------------------
+
+Both netlists are read and ``bf_top`` is linked with ``-no_black_boxes``, so
+a module that is missing stops the session. Each of ``u_part0`` to
+``u_part3`` must be a hierarchical instance of the ``bf_part`` netlist.
+
+The top's SPEF is read first, and then the partition's SPEF once for each
+instance with ``-path``. The order matters, because a partition file read after
+the top's replaces the partition's share of every net through a partition pin,
+and those drivers then show as partly annotated. Every driver that has loads
+must be fully annotated. Drivers without loads (spare cells, clock-load cells
+and unused inputs) have no net to extract and are only counted.
+
+Port reference
+--------------
+
+The top's constraints count the port budgets from the register nearest the
+mean clock arrival at the registers (``at_mean_arrival`` of the sign-off's SDC
+procedures, described in the sign-off help on timing under port budgets). The
+procedures leave the registers of Liberty macros out of that mean. In the
+top's sign-off the partitions and pixel banks are such macros, so the mean is
+taken over the top's own registers, and it is this reference that the
+neighbours' budgets are agreed against. In a flat session every partition
+register is a standard cell and would count, which moves the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers of the top
+     - Their mean arrival
+     - Every ``clk`` register
+     - Its mean arrival
+   * - slow
+     - 3,248
+     - 3.812 ns
+     - 15,524
+     - 3.407 ns
+   * - fast
+     - 3,248
+     - 1.733 ns
+     - 15,524
+     - 1.571 ns
+
+These are the figures of the top-9 netlists in ``func``. Counted over every
+register, the reference comes 0.41 ns early at the slow corner and 0.16 ns
+early at the fast corner, and the sample inputs then show a hold miss (up to
+-0.030 ns) that the top's constraints do not ask the block to meet.
+
+The flat session therefore takes the reference the way the top's sign-off
+does. While the constraints are read, the ``clk`` pins of the partitions and
+the ``A_CLK`` and ``A_BIST_CLK`` pins of the pixel banks are held at 0 by case
+analysis, so the clocks reach only the top's own registers when the reference
+is chosen. The case analysis is removed before any path is timed. OpenSTA keeps
+the drivers of the released pins in its endpoint list after that, so a gating
+exception is set and removed on the same pins, which rebuilds the list.
+
+Two checks confirm the reference. While the pins are held, no register of a
+partition or pixel bank may see a clock, and the number of the top's own
+registers that see one must equal the number timed afterwards. The constraints
+as read are then written out, and every port delay with a reference pin must
+count from the register that ``at_mean_arrival`` gives over the top's own
+registers. Each clock must have at least one such delay. The chosen register
+can differ from the sign-off's where several lie within a picosecond or two of
+the mean. On the top-9 netlists the registers that the top's sign-off chose
+arrive within about 1 ps of the flat session's mean at both corners.
+
+Results
+-------
+
+Each session writes these files to ``REPORT_DIR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``MODE.CORNER.rpt``
+     - parasitic annotation, port reference, ``check_setup``, setup and hold
+       endpoints, worst setup and hold paths, slew, capacitance and fanout
+       violators, summary row
+   * - ``MODE.CORNER.sdc``
+     - the constraints as read, with their reference pins
+   * - ``MODE.CORNER.row``
+     - the summary row
+   * - ``MODE.CORNER.log``
+     - the session's output
+
+``summary.txt`` gives one row for each session with the worst slack, the total
+negative slack and the number of failing endpoints for setup and hold, the
+endpoint count, whether parasitics were read, and the verdict. Setup includes
+recovery, and hold includes removal.
+
+A session fails when any of the following holds:
+
+- a netlist does not link, or a partition instance is not the ``bf_part``
+  netlist
+- a SPEF file cannot be read, the annotation report has a line the script
+  cannot read, or a driver with loads is unannotated or partly annotated
+- the clock pins of the four partitions and four pixel banks are not all found
+- the port reference is not taken over exactly the top's own registers, a port
+  delay counts from another register, or a clock has no port delay with a
+  reference register
+- ``check_setup`` reports unconstrained or unclocked logic
+- there are no endpoints, or no setup or no hold paths
+- any setup or hold slack is negative
+- any pulse width or period check fails
+
+Slew, capacitance and fanout violators are listed but do not fail the session.
+A session that stops on an error writes no row and counts as failed, and
+``scripts/flat_timing.sh`` exits with 1 when any of the six sessions failed.
+
+Limits
+------
+
+The flat check reads the flow's own extraction at both corners, whereas the
+top's sign-off extracts afresh and scales the capacitance for its slow and fast
+corners, so its slack is not the sign-off's. Paths through the partition pins
+are timed here through the partition's cells, where the top's sign-off uses the
+timing model, and the two can differ by a few picoseconds of hold.
