@@ -575,7 +575,12 @@ the top that cell must also stand within 25 um of the pin, or the port gets a
 buffer at its pin ahead of it. The clock ports are left to their trees. At the top, chains of five or more buffers
 that setup repair strung along one net are taken out before global routing.
 After routing, the partition is repaired on parasitics extracted from its
-layout (slew, capacitance, setup and hold) and routed again in full. A second
+layout (slew, capacitance, setup and hold) and routed again in full. The
+extraction rules are nominal, and sign-off scales their capacitance by 1.12 at
+the slow corner and 0.88 at the fast one, so the flow writes a file of each
+corner scaled the same way and repairs on those. At the top, nets longer than
+1,000 um get repeaters from placement on, a little under the 1,480 um that
+repair finds best for delay, and repair does not use sg13g2_buf_1 there. A second
 round then repairs it once more and routes again only the nets that it touched.
 It also gives a buffer to each SRAM pin past 80% of its table's range, and a
 tie cell of its own to the pins that a split tie net leaves apart. The top has

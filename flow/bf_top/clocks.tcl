@@ -30,15 +30,19 @@ proc clock_branch_pins {block} {
   set stream [open $partition_dir/${partition}_slow.latency]
   lassign [gets $stream] - latency_min - latency_max
   close $stream
-  set branches {}
+  # The partitions' branches tap the tree near its root, and their load makes every later arrival
+  # later, so they are built first and the pixel banks' leads are measured after them (run top-9: the
+  # banks' 0.4 ns lead was gone once the partitions' branches were added).
+  set partitions {}
+  set banks {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq $sram_master} {
       regexp {pixel_sram[^0-9]*([0-9]+)} [$inst getName] -> bank
-      lappend branches pixel_bank$bank [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]] $sram_clock_lead
+      lappend banks pixel_bank$bank [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]] $sram_clock_lead
     } elseif {$master eq $partition} {
-      lappend branches [$inst getName] [list [$inst findITerm clk]] $latency_max
+      lappend partitions [$inst getName] [list [$inst findITerm clk]] $latency_max
     }
   }
-  return $branches
+  return [concat $partitions $banks]
 }
