@@ -61,8 +61,13 @@ set aspect [expr {max($width, $height) / min($width, $height)}]
 set long_edge [expr {$width >= $height ? "south" : "west"}]
 figure "die (um)" [format "%.2f x %.2f" $width $height] "" report
 figure "die area (mm2)" [format %.3f [expr {$width * $height / 1e6}]] "" report
-figure "aspect ratio" [format "%.2f, long edge %s" $aspect $long_edge] \
-  [expr {$level eq "bf_top" ? "about 1.6, long edge south" : ""}] report
+# "about 1.6:1" is read as within 10%
+if {$level eq "bf_top"} {
+  figure "aspect ratio" [format "%.2f, long edge %s" $aspect $long_edge] "1.44 to 1.76, long edge south" \
+    [judge [expr {$aspect >= 1.44 && $aspect <= 1.76 && $long_edge eq "south"}]]
+} else {
+  figure "aspect ratio" [format "%.2f, long edge %s" $aspect $long_edge] "" report
+}
 figure "core area (mm2)" [format %.3f [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) / 1e6}]] "" report
 
 # placement regions, found as the floorplan check finds them
@@ -193,6 +198,27 @@ if {![dict size $groups]} {
   figure "spare distance, straight (um)" [format "%.1f at %s" $distance $name] "<= $limit" [judge [expr {$distance <= $limit}]]
   lassign $worst_manhattan distance name
   figure "spare distance, Manhattan (um)" [format "%.1f at %s" $distance $name] "<= $limit" [judge [expr {$distance <= $limit}]]
+}
+
+# TopMetal1 over the spine, the share of its width that each rail's straps cover at mid-height
+if {$level eq "bf_top"} {
+  set block_width [um [[[ord::get_db] findMaster $partition] getWidth]]
+  set spine_x0 [expr {$core_x0 + $block_width}]
+  set spine_x1 [expr {$core_x1 - $block_width}]
+  set cut_y [expr {($core_y0 + $core_y1) / 2}]
+  foreach name $power_nets {
+    set covered 0.0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        lassign [box_um $box] x0 y0 x1 y1
+        if {$y0 > $cut_y || $y1 < $cut_y} continue
+        set covered [expr {$covered + max(0.0, min($x1, $spine_x1) - max($x0, $spine_x0))}]
+      }
+    }
+    set share [expr {$covered / ($spine_x1 - $spine_x0)}]
+    figure "spine TopMetal1 share, $name" [format %.3f $share] ">= 0.40" [judge [expr {$share >= 0.40}]]
+  }
 }
 
 set width_name [tcl::mathfunc::max {*}[lmap line $table { string length [lindex $line 0] }]]

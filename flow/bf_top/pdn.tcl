@@ -19,13 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # a ring whose TopMetal1 sides run along the east and west edges, TopMetal1 straps over the top's own
 # area (cut where a partition stands) and TopMetal2 straps across the whole die
-set spine_west [expr {$core_x0 + [ord::dbu_to_microns [[[ord::get_db] findMaster $partition] getWidth]]}]
-set tm1_offset [expr {fmod($spine_west + $spine_halo - $core_x0, $grid_tm1_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $grid_ring_width -spacings $grid_ring_spacing \
   -core_offsets $grid_ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $grid_metal1_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $grid_tm1_width -pitch $grid_tm1_pitch -offset $tm1_offset \
+add_pdn_stripe -grid core -layer TopMetal1 -width $grid_tm1_width -pitch $grid_tm1_pitch -offset $grid_tm1_offset \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $grid_tm2_width -pitch $grid_tm2_pitch -offset $grid_tm2_offset \
   -extend_to_core_ring
@@ -50,10 +48,9 @@ pdngen
 # Beside a pixel bank, the bank's Metal5 straps reach under the TopMetal1 strap that they join, and a
 # rail's via stack that lands in or just beside one sets its cuts and pads across the strap's own
 # (TV1.a, TV1.b and M5.b, run top-7). Those stacks are taken out with their small metal patches, since
-# the strap's own vias join the same supply there.
+# the strap's own vias join the same supply there. Every pad under 1 um2 at the stack goes with it.
 set metal1 [[ord::get_db_tech] findLayer Metal1]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
-set strap_layers [list $metal1 $metal5 [[ord::get_db_tech] findLayer TopMetal1] [[ord::get_db_tech] findLayer TopMetal2]]
 set reach [ord::microns_to_dbu 1.0]
 set patch_area [expr {[ord::microns_to_dbu 1.0] ** 2}]
 set stacks_removed 0
@@ -65,7 +62,7 @@ foreach name $power_nets {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
         if {[$box getTechLayer] eq $metal5} { lappend straps $box }
-        if {[$box getTechLayer] ni $strap_layers && [$box getDX] * [$box getDY] < $patch_area} { lappend patches $box }
+        if {[$box getDX] * [$box getDY] < $patch_area} { lappend patches $box }
         continue
       }
       set via [$box getBlockVia]

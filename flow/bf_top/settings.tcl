@@ -50,8 +50,11 @@ set clock_ports {clk aclk}
 # power grid
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set grid_metal1_width 0.44
-set grid_tm1_width 10.0
-set grid_tm1_pitch 24.0
+# 12 straps of each rail fit the spine at this pitch, 41% of its width each. The offset puts the
+# pattern in the middle of the spine, clear of the 4.7 um that the grid keeps from the partitions.
+set grid_tm1_width 9.8
+set grid_tm1_pitch 23.0
+set grid_tm1_offset 14.0
 set grid_rail_via_columns 2
 set grid_tm2_width 10.0
 set grid_tm2_pitch 30.0
