@@ -225,6 +225,36 @@ on its own extraction, and hold is the worst over both corners.
      - 0 (router and sign-off DRC)
      - 13,732
      - 3,640.80 x 2,540.16
+   * - ``synthesis-2``
+     - both
+     - synthesis at L = 1
+     -
+     -
+     -
+     -
+     -
+     - 18,419 and 12,587
+     - 1,600.32 x 820.26 (partition)
+   * - ``top-10``
+     - bf_top
+     - global route (trial on the partition's placed abstract)
+     -
+     -
+     -
+     - 0
+     -
+     - 12,408
+     - 3,529.44 x 2,014.74
+   * - ``partition-6``
+     - bf_part
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.459
+     - 0.000
+     - +0.037
+     - 0
+     - 0 (router and sign-off DRC)
+     - 18,419
+     - 1,600.32 x 820.26
 
 Records:
 
@@ -261,3 +291,9 @@ Records:
   far-buffered ports, the grid beside pixel bank 1, and a trial of setup repair.
 * ``top-9.rst``: setup, slew and antenna repair in the locked ECO round, and the
   top's whole sign-off with LVS and levels passing.
+* ``synthesis-2``: ``LANES`` set to 1, cell counts by unit at both lane counts,
+  and the three RTL changes that came with it.
+* ``top-10``: the top's floorplan at 52% in the spine and the I/O strip, judged
+  at placement and global route.
+* ``partition-6``: the partition at one lane through its whole sign-off
+  (SIGNOFF PASS).
