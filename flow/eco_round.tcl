@@ -259,7 +259,7 @@ proc lock_unchanged {cells_before} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
     if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked $name
   }
   return $locked
 }
@@ -302,7 +302,11 @@ if {$whole_failed} {
     set decap_cleared [clear_decap_under_changes $cells_before]
     set failed [catch {detailed_placement} message]
   }
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  # by name, since clearing decap destroys some of the locked cells
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+  }
   if {$failed} {
     puts "legalisation with $decap_cleared decap cells cleared failed: $message"
     foreach inst [$block getInsts] {
