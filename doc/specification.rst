@@ -542,7 +542,10 @@ The early SRAM clock adds to the read path's margin and takes most of the hold
 repair off the macro's inputs. The partition branch clocks the registers on
 both sides of the boundary together. Tree nets longer than 400 um are buffered
 before the branches are tapped, because a gated tree with few sinks can
-otherwise end in one leaf spread across the logic band.
+otherwise end in one leaf spread across the logic band. At the top the
+partitions' branches are tapped first, because they hang on nets near the root
+and make every later arrival later, and the pixel banks' branches are tapped on
+the tree that results.
 
 The ``aclk`` tree is built on its own and then delayed at its port by a chain
 of sg13g2_buf_2 until the mean arrival at its registers, with the divider's
@@ -556,7 +559,8 @@ Spare cells, decap and filler
 
 Spare-cell groups sit at the centres of a grid of at most 140 um each way over
 every placement area, so that a group lies within 99 um in a straight line and
-140 um in Manhattan distance of every cell. A group holds a tie cell and about
+140 um in Manhattan distance of every cell. A group whose grid point falls in a
+fence joins the fence, so that legalisation keeps it there. A group holds a tie cell and about
 2% of the cell area divided over the groups, in inverters, buffers, NAND, NOR,
 AOI, OAI, XOR and multiplexer cells, with their inputs tied low. Decap
 (sg13g2_decap_8 and sg13g2_decap_4) fills every row gap before detailed
