@@ -226,13 +226,17 @@ proc clear_decap_under_changes {cells_before} {
     set box [$inst getBBox]
     dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
-  set removed 0
+  # the changed cells are found first, since the instance list holds the decap that goes
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match DECAP_* $name]} continue
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-    set box [$inst getBBox]
+    lappend changed [$inst getBBox]
+  }
+  set removed 0
+  foreach box $changed {
     dict for {y decaps} $decap_rows {
       if {$y < [$box yMin] || $y >= [$box yMax]} continue
       set kept {}
