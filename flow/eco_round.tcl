@@ -279,9 +279,16 @@ foreach inst [$block getInsts] {
 # unchanged ones by up to 220 um beside the new ones, and the 927 nets on them were routed again with
 # detours (run top-7).
 if {![info exists eco_round_lock_unchanged]} { set eco_round_lock_unchanged 0 }
+# Such a level clears the decap under its changed cells before any legalisation, because the
+# legaliser keeps the instances of a failed try, and destroying some of them afterwards crashed it.
 if {$eco_round_lock_unchanged} {
   set whole_failed 1
   set message "not tried, since this level locks its unchanged cells"
+  set decap_cleared [clear_decap_under_changes $cells_before]
+  set repaired [dict create]
+  foreach inst [$block getInsts] {
+    dict set repaired [$inst getName] [list $inst [$inst getLocation] [$inst getOrient]]
+  }
 } else {
   set whole_failed [catch {detailed_placement} message]
 }
@@ -303,7 +310,7 @@ if {$whole_failed} {
       $inst setOrient $orient
       $inst setLocation {*}$location
     }
-    set decap_cleared [clear_decap_under_changes $cells_before]
+    if {!$eco_round_lock_unchanged} { set decap_cleared [clear_decap_under_changes $cells_before] }
     set failed [catch {detailed_placement} message]
   }
   # by name, since clearing decap destroys some of the locked cells

@@ -1,8 +1,9 @@
 # Share of each layer's tracks that global routing keeps back for detailed routing. The top keeps back
-# less than the partition, because its spine is short of north-south tracks. With 0.5, 0.5, 0.15 and
-# 0.15, global route sent 70 nets over 2 mm out of their way, round the partitions along the die's
-# edge (up to 7.6 mm of route for 0.36 mm of bounding box, run top-4); with these shares, none.
-set route_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+# less than the partition, because its spine is short of north-south tracks. With more kept back, global
+# route sends nets round the partitions: 70 nets over 2 mm out of their way with 0.5, 0.5, 0.15 and 0.15
+# on the 400 um spine (run top-4), and 420 nets with 1,000 mm of extra route with 0.4, 0.35, 0.1 and 0.1
+# on the 288 um spine at 52% (run top-11); with these shares, 17 nets and 19 mm.
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 
 # No blockage is added round the macros: the partitions' pins sit on their edges, and the pixel
 # banks' pins face the I/O strip, so an extension puts every pin in a blocked gcell.
