@@ -279,8 +279,8 @@ foreach inst [$block getInsts] {
 # unchanged ones by up to 220 um beside the new ones, and the 927 nets on them were routed again with
 # detours (run top-7).
 if {![info exists eco_round_lock_unchanged]} { set eco_round_lock_unchanged 0 }
-# Such a level clears the decap under its changed cells before any legalisation, because the
-# legaliser keeps the instances of a failed try, and destroying some of them afterwards crashed it.
+# Such a level clears the decap under its changed cells before any legalisation, so that no cell is
+# destroyed between tries.
 if {$eco_round_lock_unchanged} {
   set whole_failed 1
   set message "not tried, since this level locks its unchanged cells"
