@@ -20,13 +20,16 @@ set decap_keep_sites 30
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
-# One round of antenna repair after each detailed route: a second round found no room for its
-# diodes beside the partitions' pin windows, where the pin diodes already stand (DPL-0036).
-set antenna_iterations {route 1 eco 1}
+# Antennas are repaired in the ECO round alone. On the 288 um spine the route stage's diodes (249 for
+# 139 nets) left its second detailed route stuck at 105 shorts and spacing markers for six iterations
+# (run top-12), and a second round before that had found no room beside the partitions' pin windows
+# (DPL-0036).
+set antenna_iterations {route 0 eco 1}
 
-# global routing's rip-up rounds, and detailed routing's last iteration
+# Global routing's rip-up rounds, and detailed routing's last iteration. The first route of run top-12
+# was clean at its 10th iteration, and a route that is not clean by the 20th has not converged since.
 set route_congestion_iterations 50
-set route_end_iteration 64
+set route_end_iteration 20
 
 # Setup repair at placement and after the clock tree strung chains of small buffers along some nets
 # (43 in a row between u_compound's bank select and pixel bank 3's write data, run top-5), which later
@@ -149,4 +152,4 @@ set eco_round_setup_repair 1
 set eco_round_lock_unchanged 1
 # Hold buffers on the partitions' output nets left up to six of them over the antenna ratio after one
 # round of repair (run top-8).
-set eco_round_antenna_rounds 3
+set eco_round_antenna_rounds 1
