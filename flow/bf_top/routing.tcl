@@ -20,11 +20,10 @@ set decap_keep_sites 30
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
-# Antennas are repaired in the ECO round alone. On the 288 um spine the route stage's diodes (249 for
-# 139 nets) left its second detailed route stuck at 105 shorts and spacing markers for six iterations
-# (run top-12), and a second round before that had found no room beside the partitions' pin windows
-# (DPL-0036).
-set antenna_iterations {route 0 eco 1}
+# No antenna diodes after routing. On the 288 um spine the route stage's diodes (249 for 139 nets) left
+# its second detailed route stuck at 105 shorts and spacing markers for six iterations (run top-12),
+# and a stuck route cannot be taken back inside a stage. The nets stay listed until an ECO of their own.
+set antenna_iterations {route 0 eco 0}
 
 # Global routing's rip-up rounds, and detailed routing's last iteration. The first route of run top-12
 # was clean at its 10th iteration, and a route that is not clean by the 20th has not converged since.
@@ -150,6 +149,4 @@ set eco_round_repair 1
 # (run top-8).
 set eco_round_setup_repair 1
 set eco_round_lock_unchanged 1
-# Hold buffers on the partitions' output nets left up to six of them over the antenna ratio after one
-# round of repair (run top-8).
-set eco_round_antenna_rounds 1
+set eco_round_antenna_rounds 0
