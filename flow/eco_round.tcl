@@ -318,6 +318,17 @@ if {$whole_failed} {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
   }
+  # A level that locks its unchanged cells then lets every cell move, which reroutes more nets but
+  # keeps the decap (run top-12: one changed register found no site among the locked cells).
+  if {$failed && $eco_round_lock_unchanged} {
+    puts "legalisation of the changed cells with $decap_cleared decap cells cleared failed: $message"
+    dict for {name entry} $repaired {
+      lassign $entry inst location orient
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
+    set failed [catch {detailed_placement} message]
+  }
   if {$failed} {
     puts "legalisation with $decap_cleared decap cells cleared failed: $message"
     foreach inst [$block getInsts] {
