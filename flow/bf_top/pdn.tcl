@@ -25,7 +25,12 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $grid_ring_width -
 add_pdn_stripe -grid core -layer Metal1 -width $grid_metal1_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $grid_tm1_width -pitch $grid_tm1_pitch -offset $grid_tm1_offset \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $grid_tm2_width -pitch $grid_tm2_pitch -offset $grid_tm2_offset \
+# The partition's TopMetal2 fill stripes lie where the top's straps cover them, with a strap's lower
+# edge 10.26 um above each multiple of 15 um of the partition, so the straps take their phase from the
+# south partitions' origin.
+set partition_y [ord::dbu_to_microns [lindex [[$block findInst u_part0] getLocation] 1]]
+set tm2_offset [expr {fmod($partition_y + $grid_tm2_stripe_lead - $core_y0 - $grid_tm2_offset_origin + 3 * $grid_tm2_pitch, $grid_tm2_pitch / 2)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $grid_tm2_width -pitch $grid_tm2_pitch -offset $tm2_offset \
   -extend_to_core_ring
 # A via stack across the whole strap width blocks the Metal2 and Metal4 tracks under every TopMetal1
 # strap at each rail, and the straps cover most of the spine, so each stack is kept narrow.

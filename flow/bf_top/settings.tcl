@@ -58,7 +58,10 @@ set grid_tm1_offset 14.0
 set grid_rail_via_columns 2
 set grid_tm2_width 10.0
 set grid_tm2_pitch 30.0
-set grid_tm2_offset 5.0
+# a strap's lower edge over the partition, and where the grid puts a strap of offset 0 (measured: an
+# offset of 5 um gave lower edges at 7.68 + 15k um with the core at 22.68 um)
+set grid_tm2_stripe_lead 10.26
+set grid_tm2_offset_origin -20.0
 set grid_ring_width 8.0
 set grid_ring_spacing 2.0
 set grid_ring_offset 1.0
