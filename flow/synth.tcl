@@ -52,6 +52,11 @@ flatten
 opt_clean
 setattr -set keep 1 t:$sram_master %ci2 {t:$*dff*} %i
 
+# registers that a level keeps apart, where flat synthesis would merge equal ones across the die
+if {[info exists synth_keep_registers]} {
+  foreach pattern $synth_keep_registers { setattr -set keep 1 {t:$*dff*} n:$pattern %i }
+}
+
 synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 

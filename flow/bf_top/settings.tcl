@@ -8,6 +8,9 @@ set abstract_views [list $partition_dir/$partition.lef [dict create \
 set synth_period_ns 8.333
 set synth_blackboxes [list $partition]
 set synth_keep_modules {}
+# Each pixel bank's BIST collar keeps its own registers. Merged, one bank's expected-data register fed
+# the compares of all four banks across 2.7 mm, and routed setup missed by 2.2 ns there (run top-12).
+set synth_keep_registers {*u_collar*}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 
