@@ -70,7 +70,7 @@ the plan against the requirements.
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
      - TopMetal1 in the spine and at the die's east and west edges, and the partition fed where the top's TopMetal2 crosses its TopMetal1.
-     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.918% against 0.96% (top-9, with the rails joined to TopMetal1 by two-column via stacks). How this analysis carries the partitions' current through the spine's TopMetal1 was not checked
+     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.918% against 0.96% (top-9, with the rails joined to TopMetal1 by two-column via stacks). The analysis draws each partition's current at one node near its centre and conducts through the partitions' TopMetal1 pins as well as the spine's: through a south partition row 80% of the north-south current runs beside the spine, through the pixel band 51% in the spine (run ir-2, on top-9). Each rail's TopMetal1 covers 40.8% of the one-lane spine (run top-10's floorplan). The top's drop at one lane is not measured, open
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
@@ -80,7 +80,7 @@ the plan against the requirements.
      - One clock leaf per SRAM is impossible, and zero skew makes every SRAM input a hold repair.
      - costs margin
      - Each macro's clock pins are on their own branch about 0.4 ns early.
-     - clock-tree records (run partition-2: banks 0.34 to 0.39 ns ahead, 623 hold buffers at the tree; run top-7: pixel banks 0.04 to 0.13 ns after their registers, open)
+     - clock-tree records (run partition-2: banks 0.34 to 0.39 ns ahead, 623 hold buffers at the tree; run top-7: pixel banks 0.04 to 0.13 ns after their registers; run top-11, with the partitions' branches tapped first: pixel banks 0, 1 and 2 at 0.30, 0.39 and 0.33 ns ahead at the tree stage, bank 3 at 0.09 ns, open)
    * - R14
      - A sum tree at the spine's centre puts the south row's sums and the total on the spine's busiest cut.
      - blocks sign-off
@@ -90,7 +90,7 @@ the plan against the requirements.
      - A 200 um spare-cell grid leaves cells more than 150 um from a group.
      - blocks a checklist target
      - A grid of at most 140 um with at least three rows of groups in the band.
-     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-4; 112.1 and 156.3 um at the top, runs top-7 and top-9, open)
+     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-4; 112.1 and 156.3 um at the top, runs top-7 and top-9, where the groups in the row adders' fences had been pushed out; groups now join the fence they fall in, 286 members in row0's fence in run top-10; not measured on a final top at one lane, open)
    * - N1
      - One reset asserted asynchronously corrupts the other domain, for example the shadow loads while the register file clears.
      - blocks a requirement
@@ -181,4 +181,4 @@ right. Three findings followed.
      - The top's TopMetal1 does not cross the pixel band or the gap between the partition rows, so the south partitions are fed from the south taps over long TopMetal2 runs, and the pixel banks are fed over Metal5.
      - blocks a requirement
      - None before the drop is measured. The Metal5 straps are the pixel banks' macro grid, since their supply pins are upright on Metal4, as in the partition. The drop along the TopMetal2 runs is the top's sign-off IR check at its six taps.
-     - the top's ``ir`` check against its 0.96% share (open until the top's full sign-off)
+     - the top's ``ir`` check against its 0.96% share (open until the top's full sign-off at one lane); at two lanes 35% of the current across the pixel band ran on TopMetal1 beside the spine and 51% in it (run ir-2)

@@ -9,48 +9,49 @@ It is hardened as four partitions (`bf_part`, eight channels each) and a top
 
 ![bf_part routed](runs/img/bf_part_routed.png)
 
-The partition after routing and fill (run partition-5): sample banks along the
+The partition after routing and fill (run partition-6): sample banks along the
 north and south edges, the logic band between them, pins on the spine's edge.
 
 ## Targets
 
 Figures name the run that gave them (`runs/runs.rst`). The design is not signed
-off. The partition gives SIGNOFF PASS (run partition-5). The top passes LVS,
-hold, IR, clocks, routing and levels, but misses setup by 0.497 ns at 18
-endpoints, has 13 slew pins, 8 capacitance pins and one antenna net over their
-limits, and misses the spare-cell distance at one register (run top-9).
-The top's DRC (main and density decks) is clean, with the partition taken as
-its checked macro (run top-9).
+off. At `LANES = 1` the partition gives SIGNOFF PASS (run partition-6). The
+top's redesigned floorplan places at 52% in the spine and the I/O strip and
+routes globally without overflow (run top-10), but its routed layout is not
+closed: the last full run (top-12) missed setup and hold after its ECO round,
+left 141 antenna nets and stopped in its GDS stage, and no sign-off of the top
+has been run at one lane. The causes and the fixes made since are in the run
+records of top-11 and top-12.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, bf_part | 8.333 ns at the slow corner, all modes | setup +0.247 ns, hold +0.019 ns (worst over modes and corners) | partition sign-off run, partition-5 |
-| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | setup -0.497 ns (configuration broadcast into cfg_data[14]; 18 endpoints, TNS -4.79 ns), hold +0.004 ns | top sign-off run, top-9 |
-| cycles per angle | at most 10,266 | 10,266 | bench run workload |
-| cells, bf_part | estimate 17,000, ceiling 34,000 | 32,590 after synthesis | partition-2 |
-| cells, bf_top | estimate 13,000, ceiling 26,000 | 13,732 after synthesis | top-3 |
-| partition utilization | 53% | 53.3% in the logic band at placement | partition-1 (checklist) |
-| top utilization | 52% | 27.4% spine, 40.3% I/O strip, 49.3% row-adder fences at placement (open: spine and strip widened for routing) | top-3 (checklist) |
-| outline | about 1.6:1, long edge south | 3,640.80 x 2,540.16 um, 1.43:1 (open) | top-3 |
-| coverage | 90% of lines and branches | bf_part 99.6% and 99.0%, bf_top 99.4% and 99.2% | partition-5 and top-9 sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control | bf_part 86.7% and 75.0%, bf_top 93.3% and 95.0% | partition-5 and top-9 sign-off runs |
-| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.033%, bf_top 0.918% | partition-5, top-9 sign-off runs |
-| spare cells | about 2%, within 150 um of every cell | bf_part 1.73%, worst 92.3 um straight, 130.5 um Manhattan; bf_top 1.62%, 112.1 um straight and 156.3 um Manhattan (open) | partition-5, top-9 (checklist) |
-| decap | at least half of the free row area | bf_part 69.0%, bf_top 59.1% of the free row area | partition-5, top-9 (checklist) |
-| fill density | the kit's rules | bf_part: every global density met (Metal2 35.24%, Metal3 36.99%, TopMetal2 45.21%); bf_top: the density rules pass | partition-4 and top-9 sign-off runs |
-| scan | 20 chains, 4 per partition | 4 x 766 per partition, 3 x 1,082 on clk and 837 on aclk at the top; every chain shifts on the final netlists | top-9 (scan-shift) |
-| BIST on the final netlist | every macro passes | all 20 pass on the final netlists of both levels (BIST_FAIL 0); with faults in u_part2 and pixel bank 1 it reads 0x00020f00 | make bist-macros, top-9 |
+| core clock, bf_part | 8.333 ns at the slow corner, all modes | setup +0.459 ns, hold +0.037 ns (worst over modes and corners) | partition sign-off run, partition-6 |
+| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | not signed off at one lane; the flow's final extraction read setup -9.325 ns and hold -0.840 ns (open) | flow, top-12 |
+| cycles per angle | at most 18,458 | 18,458 | bench run workload, partition-6 |
+| cells, bf_part | estimate 17,000, ceiling 34,000 | 18,419 after synthesis | synthesis-2 |
+| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,587 after synthesis | top-11 |
+| partition outline | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | partition-6 sign-off (goals) |
+| partition utilization | 53% | 106 band rows sized for 53% at placement | synthesis-2 |
+| top utilization | 52% in each region | spine 52.6%, I/O strip 52.9% at placement | top-10 (check_floorplan) |
+| outline | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,022.30 um, 7,137,587 um2, 1.75:1 | top-12 (floorplan) |
+| coverage | 90% of lines and branches | bf_part 99.6% and 98.6% | partition-6 sign-off run |
+| mutants | 85% of all, 70% of control | bf_part 86.7% and 85.0% | partition-6 sign-off run |
+| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.030%; top not measured at one lane | partition-6 |
+| spare cells | about 2%, within 150 um of every cell | bf_part 1.89% of cell area; top 1.95% at placement, distance not measured at one lane | partition-6, top-12 (spares report) |
+| decap | at least half of the free row area | measured at two lanes only (bf_part 69.0%, bf_top 59.1%, runs partition-5 and top-9) | checklist |
+| fill density | the kit's rules | bf_part: the sign-off density deck passes | partition-6 sign-off run |
+| scan | 20 chains, 4 per partition | 4 per partition and 4 at the top on the placed top; shift on final netlists measured at two lanes only (run top-9) | top-10 (check_floorplan) |
+| BIST on the final netlist | every macro passes | measured at two lanes only (all 20 pass, run top-9) | make bist-macros |
 
 ## Status
 
-RTL is frozen at commit `c9e5f82` (``LANES = 2``), together with the pin-order
-files `flow/bf_part.pins` and `flow/bf_top.pins`. From here an RTL change
-needs a reason from a report, a review or a failing test, written in its commit
-and run record.
+`LANES` is 1. The RTL and the pin-order files `flow/bf_part.pins` and
+`flow/bf_top.pins` are frozen again at commit `54f2eb6`, which set it (run
+synthesis-2); a later commit changed only comments in `bf_sequencer`. From here an RTL change needs a reason from a report, a review or
+a failing test, written in its commit and run record.
 
 Open items stand with their figures in `signoff/pending`. The largest are the
-top's setup, slew and capacitance after its ECO round, the top's utilization
-and the outline's aspect ratio.
+top's routed timing, its antenna nets and its sign-off at one lane.
 
 ## Repository
 
