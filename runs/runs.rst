@@ -255,6 +255,26 @@ on its own extraction, and hold is the worst over both corners.
      - 0 (router and sign-off DRC)
      - 18,419
      - 1,600.32 x 820.26
+   * - ``top-11``
+     - bf_top
+     - ECO round (stopped; detours at global route)
+     - -10.540 (flow, routed)
+     - -177.1 (flow, routed)
+     - -0.564 (flow, routed)
+     - 16
+     - 0 (router)
+     - 12,587
+     - 3,529.44 x 2,022.30
+   * - ``top-12``
+     - bf_top
+     - final stage (GDS stage failed)
+     - -9.325 (flow, final)
+     - -1,697.9 (flow, final)
+     - -0.840 (flow, final)
+     - 0
+     - 9 (router)
+     - 12,587
+     - 3,529.44 x 2,022.30
 
 Records:
 
@@ -297,3 +317,9 @@ Records:
   at placement and global route.
 * ``partition-6``: the partition at one lane through its whole sign-off
   (SIGNOFF PASS).
+* ``top-11``: the top at one lane, routed with detours round the partitions,
+  and the ECO round's crash.
+* ``top-12``: the top routed without detours, the stalled antenna route, the
+  merged collar registers and the TopMetal2 phase at the GDS stage.
+* ``ir-2``: where the top's IR analysis draws the partitions' current and which
+  TopMetal1 carries it.
