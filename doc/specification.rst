@@ -375,7 +375,9 @@ Memory BIST
 their BIST pin groups: up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
 down(r1, w0), up(r0), where 0 is a word of zeros and 1 a word of ones. Each
 macro's collar compares the read data with the expected word and keeps a
-sticky fail bit. The controller raises A_BIST_EN two idle cycles before the
+sticky fail bit. Each collar has registers of its own: at the top, synthesis
+is told not to merge equal collar registers, since the four pixel banks stand
+up to 2.7 mm apart (run top-12). The controller raises A_BIST_EN two idle cycles before the
 first access and lowers it two idle cycles after the last, and the collar holds
 A_MEN and A_BIST_MEN low in the cycles on both sides of each edge, as the macro
 requires. A run takes 10 x 512 accesses plus 8 cycles. ``bist_done`` then rises
@@ -433,8 +435,11 @@ TopMetal1 (north-south straps, the partition's supply pins). The top routes
 signals on Metal1 to Metal5 with its grid on TopMetal1 and TopMetal2, and
 Metal5 straps over each pixel bank. TopMetal2 straps 10 um wide at a 30 um
 pitch for each rail run east-west across the whole die and join the
-partitions' TopMetal1 where they cross it. TopMetal1 straps 10 um wide at a
-24 um pitch for each rail (42% of the width for each) run north-south over the
+partitions' TopMetal1 where they cross it. Their phase follows the south
+partitions' origin, so that a strap's lower edge lies 10.26 um above each
+multiple of 15 um of the partition, where the partition's TopMetal2 fill
+stripes expect it. TopMetal1 straps 9.8 um wide at a 23 um pitch for each rail
+(12 of each in the spine, 40.8% of its width for each) run north-south over the
 top's own rows, that is the spine and the I/O strip, and a TopMetal1 ring side
 runs along the east and west edges. The top's rails are joined to TopMetal1 by
 via stacks two columns wide, so that the stacks leave the spine's Metal2 and
@@ -579,19 +584,28 @@ the top that cell must also stand within 25 um of the pin, or the port gets a
 buffer at its pin ahead of it. The clock ports are left to their trees. At the top, chains of five or more buffers
 that setup repair strung along one net are taken out before global routing.
 After routing, the partition is repaired on parasitics extracted from its
-layout (slew, capacitance, setup and hold) and routed again in full. The
-extraction rules are nominal, and sign-off scales their capacitance by 1.12 at
-the slow corner and 0.88 at the fast one, so the flow writes a file of each
-corner scaled the same way and repairs on those. At the top, nets longer than
-1,000 um get repeaters from placement on, a little under the 1,480 um that
-repair finds best for delay, and repair does not use sg13g2_buf_1 there. A second
+layout (slew, capacitance, setup and hold) and routed again in full. A second
 round then repairs it once more and routes again only the nets that it touched.
 It also gives a buffer to each SRAM pin past 80% of its table's range, and a
 tie cell of its own to the pins that a split tie net leaves apart. The top has
 no full reroute and repairs in this round alone. There the cells that the
 repair did not change are locked before legalisation, because moving them
-rerouted hundreds of nets with detours through the spine (runs top-6 and top-7),
-and antenna repair gets up to three rounds.
+rerouted hundreds of nets with detours through the spine (runs top-6 and
+top-7). The decap under the changed cells is cleared first. If a changed cell
+still finds no site, every cell may move, which reroutes many more nets (run
+top-12), and only then is the decap taken out and put back.
+
+The extraction rules are nominal, and sign-off scales their capacitance by
+1.12 at the slow corner and 0.88 at the fast one, so the flow writes a file of
+each corner scaled the same way and repairs on those. At the top, nets longer
+than 1,000 um get repeaters from placement on, a little under the 1,480 um that
+repair finds best for delay, and repair does not use sg13g2_buf_1 there.
+Detailed routing at the top ends at its 20th iteration.
+
+Antennas are repaired with diodes after the partition's routes. At the top no
+diodes are added after routing at present: on the one-lane floorplan the
+route stage's 249 diodes left the following route stuck at 105 markers (run
+top-12), so the top's antenna nets stay open until an ECO of their own.
 
 Fill
 ----
