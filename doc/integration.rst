@@ -90,6 +90,12 @@ be held low for at least 8 ``clk`` cycles and ``aresetn`` for at least 4
 ``aclk`` cycles. In test mode the synchronizers are bypassed and the tester
 drives the asynchronous clears directly.
 
+Outline
+-------
+
+The block is 3,529.44 x 2,041.20 um (7.204 mm2, 1.73:1), with its long edge
+south. Each partition is 1,600.32 x 820.26 um (run top-13).
+
 Pins
 ----
 
@@ -151,8 +157,8 @@ in ``build/LEVEL/``.
      - ``final.v``
      - the final stage, without filler and decap cells
    * - parasitics, both levels
-     - ``final.spef``
-     - OpenRCX in the final stage
+     - ``final.spef`` (typical), ``final_slow.spef``, ``final_fast.spef``
+     - OpenRCX in the final stage, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one
    * - DEF and database, both levels
      - ``final.def``, ``final.odb``
      - the final stage

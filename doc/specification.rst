@@ -411,9 +411,9 @@ At 0.36 nets a raw track, between the 0.32 of a 400 um spine that routed and
 the 0.39 of a 320 um spine that overflowed (runs top-3 and top-2), and with a
 4 um keep-out each side, the spine is 288.48 um wide. The strip's height
 follows from what is left: the placed logic (the area after synthesis times
-1.25, the growth that scan, port buffers and repair gave the top at L = 2)
+1.36, the growth that scan, port buffers and repair gave the top at L = 1)
 needs its rows at 52%, the spine provides most of them, and the strip gets the
-rest across the whole width, 15 rows. The floorplan stage computes both from
+rest across the whole width, 22 rows. The floorplan stage computes both from
 the netlist and the partition's abstract and reports them.
 
 A partition is 1,600.32 x 820.26 um. Banks 0 and 1 sit along its north edge in
@@ -473,8 +473,8 @@ Sizes and margins
      - 421 nets at the busiest cut over 0.36 of 4.17 raw tracks a micron, and two keep-outs of 4 um
      - 288.48 um
    * - I/O strip
-     - placed logic (area after synthesis times 1.25) at 52%, less the spine's rows, over the core's width
-     - 15 rows (56.70 um)
+     - placed logic (area after synthesis times 1.36) at 52%, less the spine's rows, over the core's width
+     - 22 rows (83.16 um)
    * - partition row pitch
      - partition height and a 40 um gap, rounded up to the 30 um TopMetal2 pitch
      - 870 um, gap 49.74 um
@@ -483,7 +483,7 @@ Sizes and margins
      - 3,529.44 um
    * - die height
      - I/O strip, pixel band, two partition rows and the row gap, two edge margins of 22.68 um
-     - 2,014.74 um, 7.111 mm2, aspect ratio 1.75
+     - 2,041.20 um, 7.204 mm2, aspect ratio 1.73 (run top-13)
 
 Test
 ----
