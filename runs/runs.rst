@@ -275,6 +275,16 @@ on its own extraction, and hold is the worst over both corners.
      - 9 (router)
      - 12,587
      - 3,529.44 x 2,022.30
+   * - ``top-13``
+     - bf_top
+     - final stage, sign-off without DRC and LVS (GDS stage failed)
+     - +0.089
+     - 0.000
+     - -0.216 (shift); +0.029 (func)
+     - 0
+     - 0 (router)
+     - 12,532
+     - 3,529.44 x 2,041.20
 
 Records:
 
@@ -323,3 +333,5 @@ Records:
   merged collar registers and the TopMetal2 phase at the GDS stage.
 * ``ir-2``: where the top's IR analysis draws the partitions' current and which
   TopMetal1 carries it.
+* ``top-13``: the top at one lane with its collars' registers apart, routed
+  clean and signed off in every check but DRC and LVS.

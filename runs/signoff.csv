@@ -15,19 +15,19 @@ bf_part,setup_slack_ns,0.458711
 bf_part,synth_cells,18419
 bf_part,timed_endpoints,16440
 bf_part,wire_length_um,1.26656e+06
-bf_top,bench_angle_cycles,10266
-bf_top,bench_beamform_end_ns,86990.3
+bf_top,bench_angle_cycles,18458
+bf_top,bench_beamform_end_ns,155262
 bf_top,bench_beamform_start_ns,18501.5
-bf_top,cell_area_um2,511748
-bf_top,core_area_um2,8.98248e+06
-bf_top,die_area_um2,9.24821e+06
+bf_top,cell_area_um2,505370
+bf_top,core_area_um2,6.96373e+06
+bf_top,die_area_um2,7.20429e+06
 bf_top,excepted_endpoints,28
 bf_top,exceptions,13
-bf_top,hold_slack_ns,0.004002
+bf_top,hold_slack_ns,-0.216303
 bf_top,max_delays_ns,6
 bf_top,period_ns,8.333
-bf_top,power_mw,365.15
-bf_top,setup_slack_ns,-0.496917
-bf_top,synth_cells,13732
-bf_top,timed_endpoints,32638
-bf_top,wire_length_um,3.03971e+06
+bf_top,power_mw,295.212
+bf_top,setup_slack_ns,0.089097
+bf_top,synth_cells,12532
+bf_top,timed_endpoints,32316
+bf_top,wire_length_um,2.68343e+06

@@ -12,7 +12,7 @@ def reset_check(level, part_netlist, top_netlist, folder):
     folder.mkdir(parents=True, exist_ok=True)
     sources = delayed_netlists(netlists, folder / "netlists")
     binary = folder / "reset_x.vvp"
-    defines = ["-DRESET_X_TOP"] if level == "bf_top" else []
+    defines = ["-DSRAM_MODEL_NO_RESET_CHECK"] + (["-DRESET_X_TOP"] if level == "bf_top" else [])
     _, compile_seconds = run(["iverilog", "-g2012", *defines, "-s", "reset_x_tb", "-o", str(binary),
                               str(ROOT / "tb/reset_x_tb.sv"), *map(str, sources), str(SRAM_MODEL), str(CELLS),
                               str(PRIMITIVES)], folder / "compile.log", 1200)

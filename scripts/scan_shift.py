@@ -156,7 +156,7 @@ def shift(level, part_netlist, top_netlist, part_chains, top_chains, selected, f
     folder.mkdir(parents=True, exist_ok=True)
     sources = delayed_netlists(netlists, folder / "netlists")
     binary = folder / "scan_shift.vvp"
-    defines = ["-DSCAN_TOP"] if level == "bf_top" else []
+    defines = ["-DSRAM_MODEL_NO_RESET_CHECK"] + (["-DSCAN_TOP"] if level == "bf_top" else [])
     _, compile_seconds = run(["iverilog", "-g2012", *defines, "-s", "scan_shift_tb", "-o", str(binary),
                               str(ROOT / "tb/scan_shift_tb.sv"), *map(str, sources), str(SRAM_MODEL), str(CELLS),
                               str(PRIMITIVES)], folder / "compile.log", 1200)

@@ -1,5 +1,8 @@
 `timescale 1ns / 1ps
 
+// Icarus takes no assignment to a package's variable, so the gate-level benches that run on it, which
+// never set the flag, leave the check out.
+`ifndef SRAM_MODEL_NO_RESET_CHECK
 // State that a bench gives every macro model. core_reset is set for each clock edge at which the
 // synchronized core reset has held the block's registers clear for the whole cycle before it, where
 // the interface specification (section Resets) has the partitions, the pixel path and BIST idle.
@@ -10,6 +13,7 @@ package bf_sram_model_state;
   string   first_error;
   realtime first_error_time;
 endpackage
+`endif
 
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
@@ -111,6 +115,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     if (A_MEN || A_BIST_MEN) begin
+`ifndef SRAM_MODEL_NO_RESET_CHECK
       if (bf_sram_model_state::core_reset) begin
         bf_sram_model_state::errors++;
         if (bf_sram_model_state::errors == 1) begin
@@ -121,6 +126,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       end
       assert (!bf_sram_model_state::core_reset)
         else $error("%m: access at %0.3f ns, while the core reset holds the block idle", $realtime);
+`endif
       last_access_time = $realtime;
       assert ($realtime < 16 * period_ns || $realtime - enable_change_time > 1.5 * period_ns)
         else $error("%m: access at %0.3f ns, in the cycle after A_BIST_EN changed at %0.3f ns",

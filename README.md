@@ -16,31 +16,32 @@ north and south edges, the logic band between them, pins on the spine's edge.
 
 Figures name the run that gave them (`runs/runs.rst`). The design is not signed
 off. At `LANES = 1` the partition gives SIGNOFF PASS (run partition-6). The
-top's redesigned floorplan places at 52% in the spine and the I/O strip and
-routes globally without overflow (run top-10), but its routed layout is not
-closed: the last full run (top-12) missed setup and hold after its ECO round,
-left 141 antenna nets and stopped in its GDS stage, and no sign-off of the top
-has been run at one lane. The causes and the fixes made since are in the run
-records of top-11 and top-12.
+top, on its redesigned floorplan at 52% in the spine and the I/O strip, was
+routed and signed off in every check but DRC and LVS (run top-13): setup and
+functional hold pass, IR passes, and it misses hold in shift mode, port skew,
+five electrical pins and 146 antenna nets. Its GDS stage stops on one
+partition fill stripe that no top strap covers, so the top's DRC and LVS have
+not been run at one lane.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock, bf_part | 8.333 ns at the slow corner, all modes | setup +0.459 ns, hold +0.037 ns (worst over modes and corners) | partition sign-off run, partition-6 |
-| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | not signed off at one lane; the flow's final extraction read setup -9.325 ns and hold -0.840 ns (open) | flow, top-12 |
-| cycles per angle | at most 18,458 | 18,458 | bench run workload, partition-6 |
+| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | setup +0.089 ns, hold +0.029 ns in func; hold -0.216 ns in shift (open) | top sign-off run without DRC and LVS, top-13 |
+| cycles per angle | at most 18,458 | 18,458 | bench run workload, top-13 |
 | cells, bf_part | estimate 17,000, ceiling 34,000 | 18,419 after synthesis | synthesis-2 |
-| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,587 after synthesis | top-11 |
-| partition outline | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | partition-6 sign-off (goals) |
+| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,532 after synthesis | top-13 |
+| outline, bf_part | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | partition-6 (goals) |
+| outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,041.20 um, 7,204,293 um2, 1.73:1 | top-13 (goals, checklist) |
 | partition utilization | 53% | 106 band rows sized for 53% at placement | synthesis-2 |
-| top utilization | 52% in each region | spine 52.6%, I/O strip 52.9% at placement | top-10 (check_floorplan) |
-| outline | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,022.30 um, 7,137,587 um2, 1.75:1 | top-12 (floorplan) |
-| coverage | 90% of lines and branches | bf_part 99.6% and 98.6% | partition-6 sign-off run |
-| mutants | 85% of all, 70% of control | bf_part 86.7% and 85.0% | partition-6 sign-off run |
-| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.030%; top not measured at one lane | partition-6 |
-| spare cells | about 2%, within 150 um of every cell | bf_part 1.89% of cell area; top 1.95% at placement, distance not measured at one lane | partition-6, top-12 (spares report) |
-| decap | at least half of the free row area | measured at two lanes only (bf_part 69.0%, bf_top 59.1%, runs partition-5 and top-9) | checklist |
-| fill density | the kit's rules | bf_part: the sign-off density deck passes | partition-6 sign-off run |
-| scan | 20 chains, 4 per partition | 4 per partition and 4 at the top on the placed top; shift on final netlists measured at two lanes only (run top-9) | top-10 (check_floorplan) |
+| top utilization | 52% in each region | spine 51.2%, I/O strip 54.4% at placement | top-13 (check_floorplan) |
+| coverage | 90% of lines and branches | bf_part 99.6% and 98.6%, bf_top 99.3% and 98.8% | partition-6, top-13 |
+| mutants | 85% of all, 70% of control | bf_part 86.7% and 85.0%, bf_top 93.3% and 95.0% | partition-6, top-13 |
+| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.030%, bf_top 0.782% | partition-6, top-13 |
+| spare cells | about 2%, within 150 um of every cell | bf_part 137.6 um Manhattan at worst; bf_top 1.58% of cell area, 139.4 um | checklist, partition-6 and top-13 |
+| decap | at least half of the free row area | bf_part 71.2%; bf_top 17.9% (open) | checklist, partition-6 and top-13 |
+| antenna | no net over the ratio | bf_part 0; bf_top 146 nets (open) | partition-6, top-13 |
+| fill density | the kit's rules | bf_part: the sign-off density deck passes; bf_top not run | partition-6 |
+| scan | 20 chains, 4 per partition | 4 per partition and 4 at the top, traced on the placed top | top-13 (check_floorplan) |
 | BIST on the final netlist | every macro passes | measured at two lanes only (all 20 pass, run top-9) | make bist-macros |
 
 ## Status
@@ -51,7 +52,8 @@ synthesis-2); a later commit changed only comments in `bf_sequencer`. From here 
 a failing test, written in its commit and run record.
 
 Open items stand with their figures in `signoff/pending`. The largest are the
-top's routed timing, its antenna nets and its sign-off at one lane.
+top's GDS stage (and with it its DRC and LVS), its hold in shift mode, its
+antenna nets and its decap share.
 
 ## Repository
 
