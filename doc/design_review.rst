@@ -70,7 +70,7 @@ the plan against the requirements.
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
      - TopMetal1 in the spine and at the die's east and west edges, and the partition fed where the top's TopMetal2 crosses its TopMetal1.
-     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.918% against 0.96% (top-9, with the rails joined to TopMetal1 by two-column via stacks). The analysis draws each partition's current at one node near its centre and conducts through the partitions' TopMetal1 pins as well as the spine's: through a south partition row 80% of the north-south current runs beside the spine, through the pixel band 51% in the spine (run ir-2, on top-9). Each rail's TopMetal1 covers 40.8% of the one-lane spine (run top-10's floorplan). The top's drop at one lane is not measured, open
+     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.918% against 0.96% (top-9, with the rails joined to TopMetal1 by two-column via stacks). The analysis draws each partition's current at one node near its centre and conducts through the partitions' TopMetal1 pins as well as the spine's: through a south partition row 80% of the north-south current runs beside the spine, through the pixel band 51% in the spine (run ir-2, on top-9). Each rail's TopMetal1 covers 40.8% of the one-lane spine, and the top's drop at one lane is 0.782% (run top-13, pass)
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
@@ -105,7 +105,7 @@ the plan against the requirements.
      - The top cannot reach 52% utilization with a spine wide enough for its tracks.
      - costs area
      - The spine's width follows from its busiest cut's track count and the I/O strip's height from the rows that the top's logic needs at 52%. The register file, BIST controller, sequencer and configuration are placed along the spine, and the strip keeps what must stand at the pixel banks and the ports.
-     - ``scripts/check_floorplan.tcl`` on the placed top (run top-10: spine 0.526, strip 0.529 against 0.52 +-0.03, pass)
+     - ``scripts/check_floorplan.tcl`` on the placed top (run top-10: spine 0.526, strip 0.529; run top-13, with the growth measured at one lane: 0.512 and 0.544, against 0.52 +-0.03, pass)
 
 One-lane size and outline
 -------------------------
@@ -127,27 +127,27 @@ goals were fixed. These are its findings.
      - The top's logic area was taken from a placement without scan flops, so the outlines it gave would have placed at 61% and 65%.
      - blocks a requirement
      - The area is scaled from the scanned placement at two lanes, about 380,000 um2 at one lane, which needs about 730,000 um2 of rows at 52% whatever the split between spine and strip.
-     - ``scripts/check_floorplan.tcl`` utilization per region on the placed top (run top-10, pass)
+     - ``scripts/check_floorplan.tcl`` utilization per region on the placed top (runs top-10 and top-13, pass; the scanned placement at one lane grew by 1.36 over synthesis, not the 1.25 of two lanes)
    * - S2
      - An I/O strip of 8 to 16 rows cannot hold the registers at the pixel banks' pins, the tile output and the register file (about 106,000 um2 of flops, 101% of an 8-row strip).
      - blocks placement
      - The strip keeps only what must stand at the banks' pins and the ports, and is sized from what the spine leaves; the register file, BIST controller, sequencer and configuration move into the spine.
-     - strip utilization of the placed top (run top-10: 15 rows at 0.529, pass)
+     - strip utilization of the placed top (run top-13: 22 rows at 0.544, pass)
    * - S3
      - A spine of 200 to 270 um carries about 440 nets at its busiest cut, 0.38 to 0.52 nets a raw north-south track, against 0.32 for the spine that routed and 0.39 for one that overflowed.
      - blocks routing
      - The spine holds most of the top's logic, so it can be as wide as its tracks need and still be full. Its width is 421 nets over 0.36 of the raw tracks (288.48 um).
-     - the top's global route (run top-10: overflow 0; the cut between the partition rows carries 684 nets, 285 on Metal2 and 410 on Metal4)
+     - the top's global route (run top-10: overflow 0; the cut between the partition rows carries 684 nets, 285 on Metal2 and 410 on Metal4; run top-11: with the layer adjustments of the 400 um spine, 420 nets were sent round the partitions; run top-13 with less held back: overflow 0, routed clean)
    * - S4
      - A 270 um spine over an 8-row strip is 3,511 x 1,988 um, 1.77:1, outside the band of 1.44 to 1.76.
      - costs a target
      - The splits are given with their ratios, and the floorplan stage reports the ratio it builds.
-     - the floorplan report and the checklist's outline (run top-10: 3,529.44 x 2,014.74 um, 1.75, pass)
+     - the floorplan report and the checklist's outline (run top-13: 3,529.44 x 2,041.20 um, 1.73, pass)
    * - S5
      - The outline ceilings did not nest: a partition three rows taller moves the partition rows' pitch from 870 to 900 um and adds about 146,000 um2 of die, over the top's first ceiling.
      - costs a target
      - The partition's ceiling is 1,335,000 um2 (four more rows) and the top's 7,250,000 um2, which covers one pitch step.
-     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,662 um2, run synthesis-2; top 7,110,904 um2, run top-10)
+     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,678 um2, run partition-6; top 7,204,293 um2, run top-13, both pass)
 
 Changed top floorplan
 ---------------------
@@ -176,9 +176,9 @@ right. Three findings followed.
      - A ratio of 1.75 is not about 1.6, and the width cannot shrink below two partitions and the spine.
      - costs a target
      - None. The plan reads "about 1.6:1" as within 10% (1.44 to 1.76), and adding 191 um of height would pull the top below 52%.
-     - the checklist's outline (run top-10: 1.75)
+     - the checklist's outline (run top-13: 1.73, pass)
    * - N6
      - The top's TopMetal1 does not cross the pixel band or the gap between the partition rows, so the south partitions are fed from the south taps over long TopMetal2 runs, and the pixel banks are fed over Metal5.
      - blocks a requirement
      - None before the drop is measured. The Metal5 straps are the pixel banks' macro grid, since their supply pins are upright on Metal4, as in the partition. The drop along the TopMetal2 runs is the top's sign-off IR check at its six taps.
-     - the top's ``ir`` check against its 0.96% share (open until the top's full sign-off at one lane); at two lanes 35% of the current across the pixel band ran on TopMetal1 beside the spine and 51% in it (run ir-2)
+     - the top's ``ir`` check against its 0.96% share (run top-13: 0.782% VDD, 0.743% VSS, pass); at two lanes 35% of the current across the pixel band ran on TopMetal1 beside the spine and 51% in it (run ir-2)
