@@ -482,8 +482,8 @@ Sizes and margins
      - two partitions of 1,600.32 um, the spine and two edge margins of 20.16 um
      - 3,529.44 um
    * - die height
-     - I/O strip, pixel band, two partition rows and the row gap, two edge margins of 22.68 um
-     - 2,041.20 um, 7.204 mm2, aspect ratio 1.73 (run top-13)
+     - I/O strip, pixel band, two partition rows and the row gap, at least 4 um above the north partitions for the last TopMetal2 strap, two edge margins of 22.68 um
+     - 2,044.98 um, 7.218 mm2, aspect ratio 1.73 (floorplan stage; run top-13 had 2,041.20 um without the clearance)
 
 Test
 ----

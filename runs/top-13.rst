@@ -98,6 +98,11 @@ but the north partitions' last one. Its strap would run from 2,002.44 to
 straps are VSS at 1,972.44 and VDD at 1,987.44 um; the core ends at
 2,018.52 um). DRC and LVS of the top were therefore not run.
 
+After this run the floorplan keeps the core at least 4 um above the north
+partitions (one more row, 3,529.44 x 2,044.98 um, 7.218 mm2). On that
+floorplan the grid stage draws the VSS strap from 2,002.44 to 2,012.44 um. The
+top has not been routed again with it.
+
 Own checks
 ----------
 

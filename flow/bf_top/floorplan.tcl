@@ -69,7 +69,7 @@ set spine_rows [expr {($spine_width - 2 * $spine_halo) * $spine_length}]
 set io_strip_rows [expr {max($io_strip_rows_min, int(ceil(($rows_needed - $spine_rows) / $core_width / $row_height)))}]
 set io_strip [expr {$io_strip_rows * $row_height}]
 
-set core_height [expr {ceil(($io_strip + $spine_length) / $row_height) * $row_height}]
+set core_height [expr {ceil(($io_strip + $spine_length + $tm2_ring_clearance) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

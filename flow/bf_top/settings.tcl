@@ -29,6 +29,9 @@ set io_strip_rows_min 8
 set pixel_halo 10.0
 set pixel_gap 20.0
 set row_gap_min 40.0
+# The grid draws no TopMetal2 strap within about 7 um of its ring, and the partitions' fill stripes need
+# one up to their top edge, so the core ends at least this far above the north partitions (run top-13).
+set tm2_ring_clearance 4.0
 
 # macros and pins
 set partition_orientations {u_part0 R0 u_part1 MY u_part2 R0 u_part3 MY}
