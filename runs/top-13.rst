@@ -120,7 +120,18 @@ Own checks
   model's new package, which holds the bench's reset flag, is not accepted
   there. The gate-level benches never set the flag, so they now leave the
   check out by a define (``SRAM_MODEL_NO_RESET_CHECK``); the RTL bench keeps it
-  (16 of 16 items pass).
+  (16 of 16 items pass). Run again on this run's netlists: scan shift passes
+  through all 20 chains (4 x 572 or 573 flops in each partition, 1,057 and
+  1,058 on ``clk`` and 837 on ``aclk`` at the top), and the four-state check
+  finds all 10 and 35 control bits known for 400 cycles after release.
+- BIST on the final netlists: all 20 macros pass, and with faults in
+  ``u_part2`` and pixel bank 1 it reads ``BIST_FAIL`` 0x00020f00.
+- The kit's SRAM layouts were not checked, since the top has no GDS.
+
+A ``make scan-shift`` started after the floorplan change below rebuilt the
+top's stages up to placement before it was stopped, so the build folder holds
+this run's final database, netlist and parasitics with later placement
+stages beside them.
 
 Not settled here
 ----------------

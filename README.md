@@ -41,8 +41,9 @@ not been run at one lane.
 | decap | at least half of the free row area | bf_part 71.2%; bf_top 17.9% (open) | checklist, partition-6 and top-13 |
 | antenna | no net over the ratio | bf_part 0; bf_top 146 nets (open) | partition-6, top-13 |
 | fill density | the kit's rules | bf_part: the sign-off density deck passes; bf_top not run | partition-6 |
-| scan | 20 chains, 4 per partition | 4 per partition and 4 at the top, traced on the placed top | top-13 (check_floorplan) |
-| BIST on the final netlist | every macro passes | measured at two lanes only (all 20 pass, run top-9) | make bist-macros |
+| scan | 20 chains, 4 per partition | 4 x 572 or 573 per partition, 1,057, 1,058 and 1,058 on clk and 837 on aclk at the top; every chain shifts on the final netlists | top-13 (scan_shift.py) |
+| BIST on the final netlist | every macro passes | all 20 pass on the final netlists; with faults in u_part2 and pixel bank 1 it reads 0x00020f00 | top-13 (bist_macros.py) |
+| four-state reset | no control output unknown after reset | 10 and 35 control bits known for 400 cycles | top-13 (reset_x.py) |
 
 ## Status
 
