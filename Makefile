@@ -18,7 +18,7 @@ STAGE_ENV = LEVEL=$* BUILD_DIR=$(BUILD)/$* RTL_DIR=$(RTL_DIR)
 PARTITION_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fast,$(BUILD)/bf_part/bf_part_$(corner).lib)
 HANDOFF_VIEWS = $(PARTITION_VIEWS)
 
-.PHONY: all bf_part bf_top abstract handoff images signoff own-checks flat-timing checklist scan-shift reset-x bist-macros kit-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
+.PHONY: all bf_part bf_top abstract handoff images signoff own-checks flat-timing checklist check-views scan-shift reset-x bist-macros kit-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -86,7 +86,7 @@ $(BUILD)/%/7_placed.odb: $(BUILD)/%/keys/placed
 # clock trees with the banks' own branches, then hold and setup repair at both corners
 $(BUILD)/%/keys/cts: $(BUILD)/%/7_placed.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/clock_tree.tcl flow/corners.tcl flow/$*/clocks.tcl \
-	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+	  sdc/$*.func.sdc sdc/$*.shift.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/keys/cts
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/8_cts.log $(OPENROAD) flow/clock_tree.tcl
 
@@ -114,7 +114,7 @@ $(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
 # of their own
 $(BUILD)/%/keys/eco_round: $(BUILD)/%/11_eco.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/extract.tcl flow/decap.tcl flow/corners.tcl \
-	  flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+	  flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc sdc/$*.shift.sdc flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/12_eco.odb: $(BUILD)/%/keys/eco_round
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/12_eco.log $(OPENROAD) flow/eco_round.tcl
 
@@ -225,6 +225,14 @@ checklist: $(BUILD)/bf_part/final.odb $(BUILD)/bf_top/final.odb $(HANDOFF_VIEWS)
 	    $(OPENROAD) scripts/checklist.tcl || status=1; \
 	done; exit $$status
 
+# the partition's timing models against its own timing at the ports, one session per corner
+check-views: $(BUILD)/bf_part/final.v $(foreach view,final.spef final_slow.spef final_fast.spef,$(BUILD)/bf_part/$(view)) \
+  $(PARTITION_VIEWS)
+	status=0; for corner in slow typical fast; do \
+	  CORNER=$$corner LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part $(RUN) $(BUILD)/checks/views_$$corner.log \
+	    $(OPENROAD) scripts/check_views.tcl || status=1; \
+	done; exit $$status
+
 # scan shift through every chain, outputs known after reset, and the BIST result of each macro, on
 # the final netlists
 scan-shift: $(BUILD)/bf_part/final.v $(BUILD)/bf_top/final.v
@@ -241,7 +249,7 @@ kit-macros: $(BUILD)/bf_part/final.gds $(BUILD)/bf_top/final.gds
 
 own-checks:
 	status=0; \
-	for check in scan-shift reset-x bist-macros flat-timing checklist kit-macros; do \
+	for check in scan-shift reset-x bist-macros flat-timing checklist check-views kit-macros; do \
 	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 

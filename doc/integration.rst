@@ -183,3 +183,69 @@ the partition's routed and extracted layout. Views from the partition's
 clock-tree stage gave the top's tree a latency that the routed partition does
 not have, and the partition sums then missed hold at the row adders by up to
 0.7 ns (run top-3).
+
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+The timing models are compared with the partition's own timing at its ports by
+``scripts/check_views.tcl``, in one OpenROAD session per corner. Each session
+reads the partition's final netlist with the corner's parasitics and the
+functional constraints as ``flow/abstract.tcl`` reads them, without port
+drivers, with propagated clocks and without derates or clock uncertainty. Every
+signal port is then timed from or to the rising edge of ``clk`` with no delay
+outside the partition. The models' setup, hold and clock-to-output arcs count
+from the ``clk`` pin through the partition's own clock tree, as the flat paths
+do, so neither side adds the insertion delay of ``bf_part_CORNER.latency``. That
+file is compared separately with the earliest and latest clock arrival at the
+partition's registers and macros.
+
+The setup and hold arcs are scalars written at the ideal slew of the driverless
+input ports, so the flat figures are taken at zero input slew as well. Outputs
+carry 0.010 pF, the load that the functional constraints place on every output.
+The model's clock-to-output table is read at that load plus the pin's own
+capacitance, because the top adds the pin capacitance to the net it drives. An
+arc passes when the model and the flat partition agree within 20 ps or 5% of
+the flat figure, whichever is larger. A port or arc found on one side only, a
+missing or unreadable file, or a path on the falling edge of ``clk`` fails the
+check.
+
+.. list-table:: Worst difference, model minus flat partition
+   :header-rows: 1
+
+   * - Corner
+     - Arcs compared
+     - Setup and hold
+     - Clock-to-output
+     - Insertion delay
+     - Result
+   * - slow
+     - 1,364
+     - below 0.1 ps
+     - -2.7 ps (``scan_out[1]``)
+     - below 0.1 ps
+     - pass
+   * - typical
+     - 1,364
+     - below 0.1 ps
+     - -3.4 ps (``scan_out[0]``)
+     - -2.5 ps
+     - pass
+   * - fast
+     - 1,364
+     - below 0.1 ps
+     - -3.8 ps (``scan_out[0]``)
+     - -1.3 ps
+     - pass
+
+The figures come from ``CORNER=slow LEVEL=bf_part BUILD_DIR=build/bf_part
+openroad -no_init -exit scripts/check_views.tcl`` and the same command for the
+typical and fast corners, which ``make check-views`` runs with its logs in
+``build/checks/``. The SRAM macro of the sample banks has a Liberty view at each
+of the three corners and ``flow/kit.tcl`` reads the one of the corner, so none
+of the figures is an estimate. Note that the macro's fast view is characterized
+at -55 C and the standard cells' at -40 C.
+
+Each output has one clock-to-output delay in the models, the latest. The top
+uses it for hold as well, although the earliest arrival at the flat ports is up
+to 55 ps shorter at the slow corner (42 ps typical, 33 ps fast), so hold on the
+top's paths from the partition's outputs is optimistic by up to that amount.
