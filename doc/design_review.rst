@@ -80,7 +80,7 @@ the plan against the requirements.
      - One clock leaf per SRAM is impossible, and zero skew makes every SRAM input a hold repair.
      - costs margin
      - Each macro's clock pins are on their own branch about 0.4 ns early.
-     - clock-tree records (run partition-2: banks 0.34 to 0.39 ns ahead, 623 hold buffers at the tree; run top-7: pixel banks 0.04 to 0.13 ns after their registers; run top-11, with the partitions' branches tapped first: pixel banks 0, 1 and 2 at 0.30, 0.39 and 0.33 ns ahead at the tree stage, bank 3 at 0.09 ns, open)
+     - clock-tree records (run partition-2: banks 0.34 to 0.39 ns ahead, 623 hold buffers at the tree; run top-7: pixel banks 0.04 to 0.13 ns after their registers; run top-11, with the partitions' branches tapped first: pixel banks 0, 1 and 2 at 0.30, 0.39 and 0.33 ns ahead at the tree stage, bank 3 at 0.09 ns; run top-15, with the strip on a tree of its own and each branch tapped by trial: 0.36, 0.42, 0.41 and 0.37 ns ahead at the tree stage)
    * - R14
      - A sum tree at the spine's centre puts the south row's sums and the total on the spine's busiest cut.
      - blocks sign-off

@@ -525,9 +525,18 @@ Clock trees
 -----------
 
 Each level builds its ``clk`` tree (and at the top the ``aclk`` tree) from
-clusters of at most eight sinks, because of the cells' fanout limit of 8. Two
-kinds of clock pins are taken off the tree and given a branch of their own,
-tapped from the tree net whose arrival best meets the branch's target.
+clusters of at most eight sinks, because of the cells' fanout limit of 8. At
+the top the ``clk`` registers are split at the partitions' south edge into two
+trees, each with a root buffer at the clock port. The south tree clocks the I/O
+strip, the pixel collars and the spine's foot, the north tree the rest of the
+spine. One tree over both put the branch points for the strip's east end in
+the spine, 2 mm from their registers, and clocked the output registers there
+0.8 ns after the mean of the port registers (run top-13). The earlier of the
+two trees is delayed at its root by sg13g2_buf_2 until the mean arrivals of
+their registers are within 0.05 ns.
+
+Two kinds of clock pins are taken off the tree and given a branch of their
+own, tapped from the tree net whose arrival best meets the branch's target.
 
 .. list-table::
    :header-rows: 1
@@ -545,19 +554,33 @@ tapped from the tree net whose arrival best meets the branch's target.
 
 The early SRAM clock adds to the read path's margin and takes most of the hold
 repair off the macro's inputs. The partition branch clocks the registers on
-both sides of the boundary together. Tree nets longer than 400 um are buffered
-before the branches are tapped, because a gated tree with few sinks can
-otherwise end in one leaf spread across the logic band. At the top the
-partitions' branches are tapped first, because they hang on nets near the root
-and make every later arrival later, and the pixel banks' branches are tapped on
-the tree that results.
+both sides of the boundary together where the tree has a net early enough
+near the partition. Tree nets longer than 400 um are buffered before the
+branches are tapped, because a gated tree with few sinks can otherwise end in
+one leaf spread across the logic band. At the top the partitions' branches are
+tapped first, because they hang on nets near the root and make every later
+arrival later, and the pixel banks' branches are tapped on the tree that
+results. The partition taps by estimate, in three passes that correct the
+branch's own delay. At the top the wire to a far tap adds too much to that
+estimate, so the twelve candidate nets nearest in arrival (six within 1 mm,
+six anywhere) are each connected and timed, and the best is kept. No tap takes
+a ninth load there.
+
+Registers on port paths must be clocked within 0.5 ns of their mean arrival.
+At the top, those clocked more than 0.25 ns after the mean are taken off their
+leaves in groups of up to eight within 250 um, and each group gets a branch
+tapped by trial at the mean.
 
 The ``aclk`` tree is built on its own and then delayed at its port by a chain
 of sg13g2_buf_2 until the mean arrival at its registers, with the divider's
 offset as source latency, is within 0.05 ns of the mean arrival at the ``clk``
 registers. In ``shift`` both clock pins carry the test clock in phase, so the
 top repairs hold once more under the ``shift`` constraints after the
-functional repair.
+functional repair, at the tree stage and again in the ECO round. The
+``shift`` constraints are read after the functional ones with the ``aclk``
+source latency taken off first, because the SDC defines the clocks again and
+keeps their latency (read so, hold in ``shift`` read +0.020 ns at run top-13
+where alone it reads -0.279 ns).
 
 Spare cells, decap and filler
 -----------------------------
@@ -570,8 +593,8 @@ fence joins the fence, so that legalisation keeps it there. A group holds a tie 
 AOI, OAI, XOR and multiplexer cells, with their inputs tied low. Decap
 (sg13g2_decap_8 and sg13g2_decap_4) fills every row gap before detailed
 routing, less a few sites at the end of each gap that are kept for antenna
-diodes and repair buffers: three in the partition, and 30 at the top, whose rows
-are mostly free, which leaves decap in about 60% of its free row area. The
+diodes and repair buffers: three in the partition and four at the top. With 30
+at the top, decap filled 17.9% of its free row area (run top-13). The
 top's fences get no decap, so that their free sites stay for their own cells
 and the repair's. Plain filler takes the rest after routing.
 

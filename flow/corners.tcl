@@ -31,6 +31,20 @@ proc read_flow_constraints_propagated {} {
   set_propagated_clock [all_clocks]
 }
 
+# Another mode's constraints on top of the functional ones. Its SDC defines the clocks again, which
+# keeps each clock's source latency, so aclk's offset by the divider is taken off first (run top-13:
+# read on top of func, hold in shift read +0.020 ns where alone it reads -0.279 ns). The SDC is read
+# twice, since its port budgets find the registers' mean arrival only on propagated clocks. Nothing
+# else of func's is taken back, so a stage reads such a mode last.
+proc read_mode_constraints {mode} {
+  global top
+  unset_clock_latency -source [all_clocks]
+  foreach pass {1 2} {
+    read_constraints sdc/$top.$mode.sdc
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # clock arrival at a pin, latest of rise and fall
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]

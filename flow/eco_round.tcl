@@ -214,11 +214,23 @@ if {$eco_round_setup_repair} {
   repair_timing -setup -skip_last_gasp -setup_margin 0.05
 }
 repair_timing -hold -hold_margin 0.03
+# A level may then repair hold under the constraints of other modes, whose clocks reach their pins
+# without the functional offsets. Those constraints stay loaded to the end of the round, which times
+# nothing after the repair.
+if {![info exists eco_round_hold_modes]} { set eco_round_hold_modes {} }
+foreach mode $eco_round_hold_modes {
+  read_mode_constraints $mode
+  report [list report_worst_slack -min -digits 3]
+  repair_timing -hold -hold_margin 0.03
+  report [list report_worst_slack -min -digits 3]
+}
+# and may repair slew and capacitance again on the nets that the hold buffers drive
+if {[info exists eco_round_nets_after_hold] && $eco_round_nets_after_hold} { repair_nets }
 
 # Where the repair needs more room than the rows keep free beside the decap, the decap under the new
 # and changed cells gives way first. Only if that is not enough is all decap taken out and put back in
 # the gaps that remain after legalisation, which costs a reroute of much of the layout's Metal1.
-proc clear_decap_under_changes {cells_before} {
+proc clear_decap_under_changes {cells_before {margin 0.0}} {
   set block [ord::get_db_block]
   set decap_rows [dict create]
   foreach inst [$block getInsts] {
@@ -233,16 +245,20 @@ proc clear_decap_under_changes {cells_before} {
     if {[string match DECAP_* $name]} continue
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-    lappend changed [$inst getBBox]
+    set box [$inst getBBox]
+    set reach [ord::microns_to_dbu $margin]
+    lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
   set removed 0
   foreach box $changed {
+    lassign $box box_x0 box_y0 box_x1 box_y1
     dict for {y decaps} $decap_rows {
-      if {$y < [$box yMin] || $y >= [$box yMax]} continue
+      if {$y < $box_y0 || $y >= $box_y1} continue
       set kept {}
       foreach decap $decaps {
         lassign $decap x0 x1 cell
-        if {$x1 > [$box xMin] && $x0 < [$box xMax]} {
+        if {$x1 > $box_x0 && $x0 < $box_x1} {
           odb::dbInst_destroy $cell
           incr removed
         } else {
@@ -266,6 +282,17 @@ proc lock_unchanged {cells_before} {
     lappend locked $name
   }
   return $locked
+}
+# changed cells back where the repair put them, by name, since clearing decap destroys instances
+proc restore_changed {repaired} {
+  set block [ord::get_db_block]
+  dict for {name entry} $repaired {
+    lassign $entry - location orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] eq "LOCKED"} continue
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+  }
 }
 set decap_locked 0
 set decap_cleared 0
@@ -310,8 +337,20 @@ if {$whole_failed} {
       $inst setOrient $orient
       $inst setLocation {*}$location
     }
-    if {!$eco_round_lock_unchanged} { set decap_cleared [clear_decap_under_changes $cells_before] }
-    set failed [catch {detailed_placement} message]
+    if {!$eco_round_lock_unchanged} {
+      set decap_cleared [clear_decap_under_changes $cells_before]
+      set failed [catch {detailed_placement} message]
+    }
+    # A level that locks its unchanged cells clears decap further round the changed cells first: with
+    # four free sites a gap, 61 of 100 new cells found none under the decap cleared beneath them alone
+    # (run top-15).
+    foreach margin [expr {$eco_round_lock_unchanged ? {5.0 20.0 60.0} : {}}] {
+      if {!$failed} break
+      puts "legalisation of the changed cells with $decap_cleared decap cells cleared failed: $message"
+      restore_changed $repaired
+      incr decap_cleared [clear_decap_under_changes $cells_before $margin]
+      set failed [catch {detailed_placement} message]
+    }
   }
   # by name, since clearing decap destroys some of the locked cells
   foreach name $locked {
@@ -322,11 +361,7 @@ if {$whole_failed} {
   # keeps the decap (run top-12: one changed register found no site among the locked cells).
   if {$failed && $eco_round_lock_unchanged} {
     puts "legalisation of the changed cells with $decap_cleared decap cells cleared failed: $message"
-    dict for {name entry} $repaired {
-      lassign $entry inst location orient
-      $inst setOrient $orient
-      $inst setLocation {*}$location
-    }
+    restore_changed $repaired
     set failed [catch {detailed_placement} message]
   }
   if {$failed} {

@@ -35,6 +35,14 @@ if {$route_repair} {
     -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 }
 
+# A level may give antenna diodes on the global routes, before decap takes the free sites: at the top
+# the diodes that detailed routing's repair adds left its second route stuck (run top-12).
+if {[dict exists $antenna_iterations groute] && [dict get $antenna_iterations groute] > 0} {
+  if {![info exists antenna_groute_margin]} { set antenna_groute_margin 20 }
+  repair_antennas -ratio_margin $antenna_groute_margin -iterations [dict get $antenna_iterations groute]
+  check_placement -verbose
+}
+
 source $flow_dir/decap.tcl
 set decap_count [fill_decap]
 puts "placed $decap_count decap cells"

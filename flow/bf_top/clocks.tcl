@@ -1,5 +1,8 @@
 # tree
 set clock_root_buffer sg13g2_buf_16
+# clk's registers below the partitions (the I/O strip, the pixel collars and the spine's foot) get a
+# tree of their own
+set clock_split clk
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
@@ -14,6 +17,13 @@ set clock_branch_delay 0.15
 set clock_branch_radius 250.0
 set clock_branch_tolerance 0.08
 set sram_clock_lead 0.4
+
+# The strip's output registers east of bank 2 were clocked 0.8 ns after the mean of the registers on
+# port paths, behind a 2 mm leaf wire that the tree ran from the spine (run top-13, sign-off's limit
+# 0.5 ns). Those more than 0.25 ns late get branches tapped at the mean, and no tap takes a ninth load.
+set port_skew_balance {clk 0.25}
+set clock_tap_fanout 8
+set clock_tap_trials 6
 
 set hold_margin 0.05
 set hold_modes {shift}

@@ -14,16 +14,21 @@ set macro_extension 0
 set route_repair 0
 
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
-# The top's rows are mostly free, and decap in every gap left its repair after routing no room
-# (DPL-0036). Each gap keeps 30 sites, which leaves decap in about 60% of the free row area.
-set decap_keep_sites 30
+# Each gap keeps 4 sites free. With 30, decap filled 17.9% of the free row area at 52% (run top-13),
+# against at least half; the ECO round clears the decap under its new and changed cells before it
+# legalises them, which the earlier repair after routing (DPL-0036) did not.
+set decap_keep_sites 4
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
-# No antenna diodes after routing. On the 288 um spine the route stage's diodes (249 for 139 nets) left
-# its second detailed route stuck at 105 shorts and spacing markers for six iterations (run top-12),
-# and a stuck route cannot be taken back inside a stage. The nets stay listed until an ECO of their own.
-set antenna_iterations {route 0 eco 0}
+# Antenna diodes on the global routes, before decap takes the free sites. They left 52 nets over the
+# ratio after detailed routing (run top-15, 49 at a margin of 20% in run top-14, 146 without in run
+# top-13), because the detailed routes differ from the global ones. The route stage adds none: on the
+# 288 um spine its diodes (249 for 139 nets) left its second detailed route stuck at 105 shorts and
+# spacing markers for six iterations (run top-12). The ECO round gives the rest one round of diodes
+# after its own route.
+set antenna_iterations {groute 4 route 0 eco 0}
+set antenna_groute_margin 50
 
 # Global routing's rip-up rounds, and detailed routing's last iteration. The first route of run top-12
 # was clean at its 10th iteration, and a route that is not clean by the 20th has not converged since.
@@ -149,4 +154,9 @@ set eco_round_repair 1
 # (run top-8).
 set eco_round_setup_repair 1
 set eco_round_lock_unchanged 1
-set eco_round_antenna_rounds 0
+set eco_round_antenna_rounds 1
+# Hold in shift is repaired in the round too, on the extracted layout: the tree stage's repair on
+# estimates left -0.216 ns from aclk to clk into the configuration shadow (run top-13). The hold
+# buffers then get slew and capacitance repair (hold12972 drove 805 fF across the spine, run top-13).
+set eco_round_hold_modes {shift}
+set eco_round_nets_after_hold 1
