@@ -25,8 +25,8 @@ set route_threads 8
 # ratio after detailed routing (run top-15, 49 at a margin of 20% in run top-14, 146 without in run
 # top-13), because the detailed routes differ from the global ones. The route stage adds none: on the
 # 288 um spine its diodes (249 for 139 nets) left its second detailed route stuck at 105 shorts and
-# spacing markers for six iterations (run top-12). The ECO round gives the rest one round of diodes
-# after its own route.
+# spacing markers for six iterations (run top-12). Nor does the ECO round: one round of 106 diodes
+# after its route left detailed routing stuck at 88 markers (run top-15).
 set antenna_iterations {groute 4 route 0 eco 0}
 set antenna_groute_margin 50
 
@@ -154,7 +154,7 @@ set eco_round_repair 1
 # (run top-8).
 set eco_round_setup_repair 1
 set eco_round_lock_unchanged 1
-set eco_round_antenna_rounds 1
+set eco_round_antenna_rounds 0
 # Hold in shift is repaired in the round too, on the extracted layout: the tree stage's repair on
 # estimates left -0.216 ns from aclk to clk into the configuration shadow (run top-13). The hold
 # buffers then get slew and capacitance repair (hold12972 drove 805 fF across the spine, run top-13).
