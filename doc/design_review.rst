@@ -70,7 +70,7 @@ the plan against the requirements.
      - The top has no north-south path for supply current over the partition rows.
      - likely blocks the IR requirement
      - TopMetal1 in the spine and at the die's east and west edges, and the partition fed where the top's TopMetal2 crosses its TopMetal1.
-     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.918% against 0.96% (top-9, with the rails joined to TopMetal1 by two-column via stacks). The analysis draws each partition's current at one node near its centre and conducts through the partitions' TopMetal1 pins as well as the spine's: through a south partition row 80% of the north-south current runs beside the spine, through the pixel band 51% in the spine (run ir-2, on top-9). Each rail's TopMetal1 covers 40.8% of the one-lane spine, and the top's drop at one lane is 0.782% (run top-13, pass)
+     - IR run on the first floorplan (run ir-1), and the ir checks of both sign-off runs: partition 0.033% (partition-4), top 0.918% against 0.96% (top-9, with the rails joined to TopMetal1 by two-column via stacks). The analysis draws each partition's current at one node near its centre and conducts through the partitions' TopMetal1 pins as well as the spine's: through a south partition row 80% of the north-south current runs beside the spine, through the pixel band 51% in the spine (run ir-2, on top-9). Each rail's TopMetal1 covers 40.8% of the one-lane spine, and the top's drop at one lane is 0.782% (run top-13, pass) and 0.699% (run top-15, pass)
    * - R12
      - A 220 um spine has too few north-south tracks.
      - costs schedule
@@ -142,12 +142,12 @@ goals were fixed. These are its findings.
      - A 270 um spine over an 8-row strip is 3,511 x 1,988 um, 1.77:1, outside the band of 1.44 to 1.76.
      - costs a target
      - The splits are given with their ratios, and the floorplan stage reports the ratio it builds.
-     - the floorplan report and the checklist's outline (run top-13: 3,529.44 x 2,041.20 um, 1.73, pass)
+     - the floorplan report and the checklist's outline (run top-13: 3,529.44 x 2,041.20 um, 1.73, pass; run top-15, with the 4 um clearance above the north partitions: 3,529.44 x 2,044.98 um, 1.73, pass)
    * - S5
      - The outline ceilings did not nest: a partition three rows taller moves the partition rows' pitch from 870 to 900 um and adds about 146,000 um2 of die, over the top's first ceiling.
      - costs a target
      - The partition's ceiling is 1,335,000 um2 (four more rows) and the top's 7,250,000 um2, which covers one pitch step.
-     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,678 um2, run partition-6; top 7,204,293 um2, run top-13, both pass)
+     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,678 um2, run partition-6; top 7,204,293 um2, run top-13, and 7,217,634 um2, run top-15, all pass)
 
 Changed top floorplan
 ---------------------
@@ -176,7 +176,7 @@ right. Three findings followed.
      - A ratio of 1.75 is not about 1.6, and the width cannot shrink below two partitions and the spine.
      - costs a target
      - None. The plan reads "about 1.6:1" as within 10% (1.44 to 1.76), and adding 191 um of height would pull the top below 52%.
-     - the checklist's outline (run top-13: 1.73, pass)
+     - the checklist's outline (runs top-13 and top-15: 1.73, pass)
    * - N6
      - The top's TopMetal1 does not cross the pixel band or the gap between the partition rows, so the south partitions are fed from the south taps over long TopMetal2 runs, and the pixel banks are fed over Metal5.
      - blocks a requirement

@@ -90,11 +90,52 @@ be held low for at least 8 ``clk`` cycles and ``aresetn`` for at least 4
 ``aclk`` cycles. In test mode the synchronizers are bypassed and the tester
 drives the asynchronous clears directly.
 
+Test
+----
+
+Scan shift runs with ``test_mode`` and ``scan_en`` high and both clock pins
+carrying the same test clock of at most 25 MHz. In test mode the reset
+synchronizers and the clock gates' enables are bypassed, so both resets must be
+held released (high) while shifting. The block has 20 chains, each with its own
+``scan_in`` and ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+     - Length
+   * - 0 to 15
+     - four in each partition, ``u_part0`` first
+     - ``clk``
+     - 572 or 573 flops
+   * - 16 to 18
+     - top
+     - ``clk``
+     - 1,057 or 1,058 flops
+   * - 19
+     - top
+     - ``aclk``
+     - 837 flops
+
+Chain lengths are those of the final netlists of run top-15, which list every
+chain in shift order in ``scan_chains.csv``. Every ``scan_out`` is known after
+reset.
+
+Memory BIST runs March C- on all 20 SRAM macros at once at 120 MHz. It starts
+when the core reset is released with ``bist_mode`` high, or by a write of
+``CONTROL.BIST_START`` over AXI4-Lite. ``bist_done`` rises when it ends and stays
+high, and ``bist_fail`` is then high if any macro failed. The ``BIST_FAIL``
+register names the failing macros (bits 15 to 0 for the sample macros, bits 19
+to 16 for the pixel banks). Both results hold until the next BIST start or core
+reset.
+
 Outline
 -------
 
-The block is 3,529.44 x 2,041.20 um (7.204 mm2, 1.73:1), with its long edge
-south. Each partition is 1,600.32 x 820.26 um (run top-13).
+The block is 3,529.44 x 2,044.98 um (7.218 mm2, 1.73:1), with its long edge
+south. Each partition is 1,600.32 x 820.26 um (run top-15).
 
 Pins
 ----
@@ -137,6 +178,31 @@ at one sixth, one half and five sixths of the block's width. The static drop
 limit is 2% per rail at 1.25 times the power of full-aperture beamforming,
 which the block shares out as 0.64% inside a partition and 0.96% in the top at
 beamforming power.
+
+.. list-table:: Static drop at beamforming power, from the sign-off's ``ir`` check
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Share
+     - Run
+   * - ``bf_part``
+     - 0.026% (0.312 mV)
+     - 0.030% (0.357 mV)
+     - 0.64%
+     - partition-7
+   * - ``bf_top``, partitions' current included
+     - 0.699% (8.38 mV)
+     - 0.678% (8.14 mV)
+     - 0.96%
+     - top-15
+
+The top's analysis feeds each rail at its TopMetal2 taps and draws each
+partition's current at one node near the partition's centre (run ir-2). The maps in
+``runs/img/ir_*.png`` are drawn from the sign-off's per-instance voltages by
+``scripts/ir_map.py``. The worst drop of the top lies in the spine's middle,
+farthest from the north and south taps.
 
 Hand-off views
 --------------
@@ -249,3 +315,31 @@ Each output has one clock-to-output delay in the models, the latest. The top
 uses it for hold as well, although the earliest arrival at the flat ports is up
 to 55 ps shorter at the slow corner (42 ps typical, 33 ps fast), so hold on the
 top's paths from the partition's outputs is optimistic by up to that amount.
+
+Open items
+----------
+
+The block is not signed off. The partition passes its whole sign-off (run
+partition-7). The top, run top-15, misses these, each listed with its figures
+in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State at run top-15
+   * - antenna
+     - 56 top nets over the ratio of 200 (worst 1,035 on Metal3)
+   * - electrical
+     - one pin over the slew limit and two over the capacitance limit, on wire
+       buffers that the last repair placed
+   * - flat timing
+     - the two levels together on the flow's own parasitics miss setup by
+       0.110 ns and hold by 0.002 ns, where the top alone passes sign-off
+   * - DRC
+     - no marker in the main, front-end and well decks; the density deck had
+       not finished
+
+The timing models give each partition output its latest clock-to-output for
+hold as well, up to 55 ps later than the earliest at the slow corner, so hold
+at the top from a partition output is optimistic by up to that amount.

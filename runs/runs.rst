@@ -285,6 +285,36 @@ on its own extraction, and hold is the worst over both corners.
      - 0 (router)
      - 12,532
      - 3,529.44 x 2,041.20
+   * - ``partition-7``
+     - bf_part
+     - sign-off of partition-6's layout again (signoff 1.6d)
+     - +0.459
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 18,419
+     - 1,600.32 x 820.26
+   * - ``top-14``
+     - bf_top
+     - final stage and GDS, not signed off
+     - -2.776 (flow)
+     - -45.784 (flow)
+     - -0.161 (flow)
+     - 0
+     - 0 (router)
+     - 12,532
+     - 3,529.44 x 2,044.98
+   * - ``top-15``
+     - bf_top
+     - whole sign-off
+     - +0.040
+     - 0.000
+     - +0.030
+     - 0
+     - 0 in three decks, density deck unfinished
+     - 12,532
+     - 3,529.44 x 2,044.98
 
 Records:
 
@@ -335,3 +365,9 @@ Records:
   TopMetal1 carries it.
 * ``top-13``: the top at one lane with its collars' registers apart, routed
   clean and signed off in every check but DRC and LVS.
+* ``partition-7``: the partition-6 layout judged again by the whole sign-off,
+  with the fill density per layer.
+* ``top-14``: port-register branches on one clock tree, the shift constraints'
+  leftover latency, and an ECO round that moved every cell.
+* ``top-15``: split clock trees, hold in shift, decap at four free sites, and
+  the whole sign-off of the top at one lane.
