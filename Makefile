@@ -29,6 +29,7 @@ bf_top: $(BUILD)/bf_top/reports/timing.txt
 abstract: $(PARTITION_VIEWS)
 handoff: $(foreach level,bf_part bf_top,$(foreach view,final.gds final.v final.spef final_slow.spef final_fast.spef final.def,$(BUILD)/$(level)/$(view))) \
   $(HANDOFF_VIEWS)
+	BUILD=$(BUILD) scripts/handoff.sh
 images: $(BUILD)/bf_part/placed.png $(BUILD)/bf_top/placed.png $(BUILD)/bf_part/routed.png $(BUILD)/bf_top/routed.png
 
 # A stage reruns when the hash of its inputs changes. Its key file is rewritten only then, so make

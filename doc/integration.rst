@@ -207,8 +207,10 @@ farthest from the north and south taps.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout. Each level's files lie
-in ``build/LEVEL/``.
+``make handoff`` builds every view from a clean checkout and collects each
+level's set in ``build/handoff/LEVEL/``, named after the level (``bf_top.gds``,
+``bf_top_slow.spef``, ``bf_top.func.sdc`` and so on) with a ``SHA256SUMS``
+list. The table gives the files as the flow writes them in ``build/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
