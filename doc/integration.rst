@@ -95,8 +95,8 @@ Test
 
 Scan shift runs with ``test_mode`` and ``scan_en`` high and both clock pins
 carrying the same test clock of at most 25 MHz. In test mode the reset
-synchronizers and the clock gates' enables are bypassed, so both resets must be
-held released (high) while shifting. The block has 20 chains, each with its own
+synchronizers are bypassed and the clock gates are held open, so both resets
+must be held released (high) while shifting. The block has 20 chains, each with its own
 ``scan_in`` and ``scan_out`` pin.
 
 .. list-table::
@@ -119,7 +119,7 @@ held released (high) while shifting. The block has 20 chains, each with its own
      - ``aclk``
      - 837 flops
 
-Chain lengths are those of the final netlists of run top-15, which list every
+Chain lengths are those of run top-15. Each level's build folder lists every
 chain in shift order in ``scan_chains.csv``. Every ``scan_out`` is known after
 reset.
 
@@ -338,9 +338,6 @@ in ``signoff/pending``:
    * - flat timing
      - the two levels together on the flow's own parasitics miss setup by
        0.110 ns and hold by 0.002 ns, where the top alone passes sign-off
-   * - DRC
-     - no marker in the main, front-end and well decks; the density deck had
-       not finished
 
 The timing models give each partition output its latest clock-to-output for
 hold as well, up to 55 ps later than the earliest at the slow corner, so hold

@@ -312,7 +312,7 @@ on its own extraction, and hold is the worst over both corners.
      - 0.000
      - +0.030
      - 0
-     - 0 in three decks, density deck unfinished
+     - 0
      - 12,532
      - 3,529.44 x 2,044.98
 

@@ -10,15 +10,27 @@ clears decap round its changed cells. The whole sign-off ran on it::
 
     signoff run signoff/bf_top.toml --record -j 8 --out build/sig-top15
 
-The run had not ended when this record was written. Every check but ``drc`` had finished, with ``slack``, ``clocks`` and ``lvs``
-failing only because the pending rows of run top-13 named them while nothing
-under them failed (``signoff run --only slack,clocks,electrical,antenna -v`` and
-``--only lvs -v`` printed ``nothing fails under the pending row``; the rows are
-taken out). ``antenna`` and ``electrical`` are open. Of the DRC, the main,
-front-end and well decks had finished with no marker; the density deck was
-still running, at about 13 minutes for each fill rule on Metal1 and Metal2.
+    SIGNOFF FAIL bf_top (not signed off): 24 passed; failed: drc, lvs, slack, clocks; open: antenna, electrical; not applicable: frozen, rebuilt, faults, record
+
+``drc``, ``lvs``, ``slack`` and ``clocks`` fail only on their pending rows from
+run top-13, which the run read at its start: each reports ``nothing fails
+under the pending row``, and the rows are taken out. DRC after fill found no
+marker in any deck, the density deck included.
 LVS compared 63,526 instances, 23,323 nets and 490 ports with no open, short
-or port fault.
+or port fault. ``antenna`` and ``electrical`` are open, so the top is not
+signed off.
+
+Fill density from the density deck (``drc/density.log``)::
+
+    Activ      Density % = 37.84%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 19.67%  [Min = 15.00%]
+    Metal1     Density % = 40.82%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 37.44%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 39.56%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 49.20%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 53.53%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 48.63%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % = 65.88%  [Min = 25.00%,  Max = 70.00%]
 
 .. image:: img/top-15_routed.png
    :width: 600
@@ -109,7 +121,7 @@ Figures
    * - placement, spine and strip
      - 51.2% and 54.4%
      - 51.1% and 54.8%
-   * - LVS
+   * - DRC and LVS after fill
      - not run
      - clean
    * - IR drop
@@ -173,8 +185,7 @@ spine's middle, farthest from the taps on the north and south edges.
 Not settled here
 ----------------
 
-The top's 56 antenna nets, its three electrical pins and the end of its
-density deck. Diodes on the global routes do not reach them: with layer
+The top's 56 antenna nets and its three electrical pins. Diodes on the global routes do not reach them: with layer
 jumpers on the global routes as well (75 for 63 nets, a scratch run from this
 run's tree stage), detailed routing still left 52 nets over the ratio, and
 jumpers alone on the routed layout inserted none. The antenna nets need a

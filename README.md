@@ -18,10 +18,9 @@ Figures name the run that gave them (`runs/runs.rst`). The design is not signed
 off. The partition gives SIGNOFF PASS (run partition-7, the layout of run
 partition-6 judged again). The top, on its redesigned floorplan at 52% in the
 spine and the I/O strip, was routed to GDS and judged by the whole sign-off
-(run top-15): setup, hold in every mode, port skew, LVS, IR, power, the
-goals and the rest pass, and it misses 56 antenna nets and three electrical
-pins. Its DRC's main, front-end and well decks found no marker; the density
-deck had not finished when this was written.
+(run top-15): DRC and LVS after fill, setup and hold in every mode, port
+skew, IR, power and the goals pass, and it misses 56 antenna nets and three
+electrical pins.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -43,8 +42,8 @@ deck had not finished when this was written.
 | decap | at least half of the free row area | bf_part 71.2%, bf_top 60.1% | checklist, partition-6 and top-15 |
 | antenna | no net over the ratio | bf_part 0; bf_top 56 nets (open) | partition-7, top-15 |
 | electrical | Liberty's slew, capacitance and fanout | bf_part clean; bf_top 1 slew and 2 capacitance pins (open) | partition-7, top-15 |
-| DRC and LVS after fill | clean | bf_part clean; bf_top LVS clean, DRC 0 markers in the main, front-end and well decks, density deck not finished | partition-7, top-15 |
-| fill density | the kit's rules | bf_part: every layer inside its range (Metal2 36.2%, the lowest against 35%); bf_top not finished | partition-7, top-15 |
+| DRC and LVS after fill | clean | bf_part clean; bf_top clean (DRC 0 markers, density deck included) | partition-7, top-15 |
+| fill density | the kit's rules | bf_part: every layer inside its range (Metal2 36.2%, the lowest against 35%); bf_top: every layer inside its range (GatPoly 19.7% against 15%, TopMetal2 65.9% against 70%) | partition-7, top-15 |
 | scan | 20 chains, 4 per partition | 4 x 572 or 573 per partition, 1,057, 1,058 and 1,058 on clk and 837 on aclk at the top; every chain shifts on the final netlists | top-15 (scan_shift.py) |
 | BIST on the final netlist | every macro passes | all 20 pass on the final netlists; with faults in u_part2 and pixel bank 1 it reads 0x00020f00 and names those five macros | top-15 (bist_macros.py) |
 | four-state reset | no control output unknown after reset | 10 and 35 control bits known for 400 cycles | top-15 (reset_x.py) |
@@ -59,8 +58,7 @@ synthesis-2); a later commit changed only comments in `bf_sequencer`. From here 
 a failing test, written in its commit and run record.
 
 Open items stand with their figures in `signoff/pending`: the top's 56
-antenna nets, its three electrical pins, the top's DRC until its density deck
-finishes, flat timing (setup -0.110 ns and hold -0.002 ns on the flow's own
+antenna nets, its three electrical pins, flat timing (setup -0.110 ns and hold -0.002 ns on the flow's own
 parasitics), and the partition's cell count over its estimate.
 
 ## Release 1.0
