@@ -188,7 +188,11 @@ Not settled here
 The top's 56 antenna nets and its three electrical pins. Diodes on the global routes do not reach them: with layer
 jumpers on the global routes as well (75 for 63 nets, a scratch run from this
 run's tree stage), detailed routing still left 52 nets over the ratio, and
-jumpers alone on the routed layout inserted none. The antenna nets need a
+jumpers alone on the routed layout inserted none. Diodes on the routed layout
+stall detailed routing: 106 diodes on this run's ECO database, in a scratch
+session without the ECO round's unmarking of congested guides, took the
+markers from 1,441 to 131 and 91, and the fourth iteration then stood at 90%
+with 29 markers for eight minutes and was stopped. The antenna nets need a
 repair after detailed routing that does not stall the router. The electrical
 pins sit on wire buffers placed on estimated parasitics in the ECO round. The
 partitions' clock pins stand 0.7 to 0.9 ns later than their targets. The flow
