@@ -18,7 +18,10 @@ under the pending row``, and the rows are taken out. DRC after fill found no
 marker in any deck, the density deck included.
 LVS compared 63,526 instances, 23,323 nets and 490 ports with no open, short
 or port fault. ``antenna`` and ``electrical`` are open, so the top is not
-signed off.
+signed off. A second whole run with the rows as they now stand
+(``--out build/sig-top15b``) had passed every other check but ``drc`` when
+this was written, ``slack``, ``clocks`` and ``lvs`` among them, and its density
+deck was still running; its verdict was not reached.
 
 Fill density from the density deck (``drc/density.log``)::
 
