@@ -83,7 +83,11 @@ legalised 100 cells with every other cell locked::
 A round of 106 antenna diodes after the ECO route was tried once: detailed
 routing went from 3,385 markers to 88 in four iterations and then stopped
 moving, as in run top-12, and the stage was ended. The round now adds no
-diodes, and the 56 nets stay open.
+diodes, and the 56 nets stay open. The setting and its comment sit in the
+top's routing settings, which the global route, route and first ECO stages
+also hash, although none of them reads it. Their keys were brought up to date
+by hand, so that only the ECO round and later stages ran again. A clean make
+rebuilds them.
 
 Figures
 -------
