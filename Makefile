@@ -18,7 +18,7 @@ STAGE_ENV = LEVEL=$* BUILD_DIR=$(BUILD)/$* RTL_DIR=$(RTL_DIR)
 PARTITION_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fast,$(BUILD)/bf_part/bf_part_$(corner).lib)
 HANDOFF_VIEWS = $(PARTITION_VIEWS)
 
-.PHONY: all bf_part bf_top abstract handoff images signoff own-checks flat-timing checklist check-views scan-shift reset-x bist-macros kit-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
+.PHONY: all bf_part bf_top abstract handoff images signoff signoff-bf_part signoff-bf_top own-checks flat-timing checklist check-views scan-shift reset-x bist-macros kit-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -119,12 +119,20 @@ $(BUILD)/%/keys/eco_round: $(BUILD)/%/11_eco.odb $(BUILD)/%/keys/tools FORCE
 $(BUILD)/%/12_eco.odb: $(BUILD)/%/keys/eco_round
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/12_eco.log $(OPENROAD) flow/eco_round.tcl
 
+# a second round on the first round's layout, for the antenna gates and pin limits that its routing
+# left, where a level asks for one (elsewhere the stage passes the layout on)
+$(BUILD)/%/keys/eco_round2: $(BUILD)/%/12_eco.odb $(BUILD)/%/keys/tools FORCE
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/extract.tcl flow/decap.tcl flow/corners.tcl \
+	  flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc sdc/$*.shift.sdc flow/$*/settings.tcl $(COMMON)
+$(BUILD)/%/13_eco.odb: $(BUILD)/%/keys/eco_round2
+	ECO_PASS=2 $(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/13_eco.log $(OPENROAD) flow/eco_round.tcl
+
 # extraction, hand-off netlist, DEF and the final database
-$(BUILD)/%/keys/final: $(BUILD)/%/12_eco.odb $(BUILD)/%/keys/tools FORCE
+$(BUILD)/%/keys/final: $(BUILD)/%/13_eco.odb $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/final.tcl flow/corners.tcl flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc \
 	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/final.odb: $(BUILD)/%/keys/final
-	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/13_final.log $(OPENROAD) flow/final.tcl
+	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/14_final.log $(OPENROAD) flow/final.tcl
 $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final_slow.spef $(BUILD)/%/final_fast.spef $(BUILD)/%/final.def: \
   $(BUILD)/%/final.odb
 	@test -f $@
@@ -160,7 +168,7 @@ $(BUILD)/bf_top/keys/gds: $(BUILD)/bf_part/final.gds $(HANDOFF_VIEWS)
 $(BUILD)/%/keys/gds: $(BUILD)/%/final.def $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/gds.py
 $(BUILD)/%/final.gds: $(BUILD)/%/keys/gds
-	$(RUN) $(BUILD)/$*/logs/14_gds.log $(PYTHON_EXE) flow/gds.py $* $(BUILD)
+	$(RUN) $(BUILD)/$*/logs/15_gds.log $(PYTHON_EXE) flow/gds.py $* $(BUILD)
 
 # layout pictures, placed and routed
 $(BUILD)/bf_top/keys/image: $(PARTITION_VIEWS)
@@ -173,7 +181,7 @@ $(BUILD)/bf_top/keys/routed_image: $(HANDOFF_VIEWS)
 $(BUILD)/%/keys/routed_image: $(BUILD)/%/final.def $(BUILD)/%/keys/tools FORCE
 	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/image.py
 $(BUILD)/%/routed.png: $(BUILD)/%/keys/routed_image
-	$(RUN) $(BUILD)/$*/logs/14_routed_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/final.def $@ $(KIT_LEFS) \
+	$(RUN) $(BUILD)/$*/logs/15_routed_image.log $(PYTHON_EXE) flow/image.py $(BUILD)/$*/final.def $@ $(KIT_LEFS) \
 	  $(if $(filter bf_top,$*),$(BUILD)/bf_part/bf_part.lef)
 
 # static IR drop on the placed databases with estimated activity
@@ -254,14 +262,23 @@ own-checks:
 	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 
-# rebuilds every level to GDS, then the whole sign-off at both levels and the own checks; a failure
-# of one does not stop the others, and the target fails if any failed
-signoff: handoff
+# Rebuilds every level to GDS, then the whole sign-off at both levels and the own checks. The
+# partition's sign-off runs while the top is built, and the top's follows it, since it reads the
+# partition's verdict. A failure of one does not stop the others, and the target fails if any failed.
+signoff:
+	rm -f $(BUILD)/signoff-bf_part.status $(BUILD)/signoff-bf_top.status
+	$(MAKE) -j 2 signoff-bf_top
 	status=0; \
-	signoff run signoff/bf_part.toml -j 8 || status=1; \
-	signoff run signoff/bf_top.toml -j 8 || status=1; \
+	for level in bf_part bf_top; do \
+	  test "$$(cat $(BUILD)/signoff-$$level.status)" = 0 || { echo "sign-off of $$level failed"; status=1; }; \
+	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+signoff-bf_part: $(BUILD)/bf_part/1_synth.v $(BUILD)/bf_part/final.odb $(BUILD)/bf_part/final.gds
+	signoff run signoff/bf_part.toml -j 6; echo $$? > $(BUILD)/signoff-bf_part.status
+signoff-bf_top: handoff signoff-bf_part
+	signoff run signoff/bf_top.toml -j 8; echo $$? > $(BUILD)/signoff-bf_top.status
 
 clean:
 	rm -rf $(BUILD)/bf_part $(BUILD)/bf_top

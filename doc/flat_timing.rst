@@ -32,8 +32,14 @@ collects their results.
      - ``sdc/bf_top.bist.sdc``
      - slow, fast
 
-Each session reads the kit's standard-cell and SRAM Liberty of its corner
-(slow 1.08 V and 125 C, fast 1.32 V and -40 C). The corner is passed to the
+Each session reads the standard-cell and SRAM Liberty of its corner (slow
+1.08 V and 125 C, fast 1.32 V and -40 C) from the flow platform's copy of the
+kit's views, which is the copy that sign-off reads. The kit's own cell library
+is a later revision (0.1.4 against 0.1.3), and the flow synthesizes and
+repairs against it. On the top of run top-15 the later revision read the
+slowest setup path 0.150 ns slower (-0.110 against +0.040 ns, func at the slow
+corner), which was the whole difference between the flow's slack and
+sign-off's. A session stops if a Liberty file is missing. The corner is passed to the
 constraints as ``SIGNOFF_ROLE``, which selects the ``aclk`` source latency.
 The typical corner is not timed.
 

@@ -625,10 +625,15 @@ than 1,000 um get repeaters from placement on, a little under the 1,480 um that
 repair finds best for delay, and repair does not use sg13g2_buf_1 there.
 Detailed routing at the top ends at its 20th iteration.
 
-Antennas are repaired with diodes after the partition's routes. At the top no
-diodes are added after routing at present: on the one-lane floorplan the
-route stage's 249 diodes left the following route stuck at 105 markers (run
-top-12), so the top's antenna nets stay open until an ECO of their own.
+Antennas are repaired with diodes after the partition's routes. At the top,
+diodes are placed on the global routes, and the ECO round runs a second time on
+its own routed layout. The second round repairs slew and capacitance on the
+extracted routes of the first round's new buffers, and gives every gate still
+over the antenna ratio a diode. Each diode is created on its gate's location and
+legalised with the round's other new cells, and only the nets on changed cells
+are routed again. The router's own antenna repair is not used on the routed top,
+since its incremental global route left detailed routing stuck (runs top-12 and
+top-15).
 
 Fill
 ----

@@ -3,9 +3,117 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] $level routing.tcl]
 source [file join [file dirname [info script]] decap.tcl]
 
+# Gate pins over the antenna ratio, each as {instance pin}, from check_antennas' report
+proc antenna_pins {report} {
+  check_antennas -report_file $report
+  set pins [dict create]
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && $pin ne ""} { dict set pins $pin 1 }
+  }
+  close $file
+  set result {}
+  foreach pin [dict keys $pins] {
+    set cut [string last / $pin]
+    lappend result [list [string range $pin 0 [expr {$cut - 1}]] [string range $pin [expr {$cut + 1}] end]]
+  }
+  return $result
+}
+
+# A diode for each such pin, on its instance's location, for the legaliser to move beside it with the
+# round's other new cells. repair_antennas is not used on the routed layout: its diodes left detailed
+# routing stuck in one guide-tile worker for over ten minutes (runs top-12 and top-15).
+proc place_antenna_diodes {pins prefix} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach pin $pins {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such instance" }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $::diode_guides [$net getName]]} {
+      dict set ::diode_guides [$net getName] [net_guides $net]
+    }
+    set cell [odb::dbInst_create $block $diode ${prefix}_diode_$count]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    dict lappend ::diode_gates [$net getName] [list [$cell getName] [$inst getName]]
+    incr count
+  }
+  return $count
+}
+set diode_guides [dict create]
+set diode_gates [dict create]
+
+# a net's global route as it stands, each guide as {layer via_layer x0 y0 x1 y1 to_terminal}
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set via [$guide getViaLayer]
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+# A diode's net keeps the corridor of its last global route, with the gcells between each gate and its
+# diode added on Metal1 to Metal3. Routed again from scratch, such nets along the spine went round the
+# die's west end (the gate of _04448_ then drove 947 fF for 105, run top-16).
+proc restore_diode_guides {net guides gates} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1 to_terminal
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    set copy [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $copy setIsConnectedToTerm $to_terminal
+  }
+  set grid [$block getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  foreach pair $gates {
+    set xs {}
+    set ys {}
+    foreach name $pair {
+      set box [[$block findInst $name] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set x0 [expr {[tcl::mathfunc::min {*}$xs] / $step * $step}]
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] / $step * $step}]
+    set x1 [expr {([tcl::mathfunc::max {*}$xs] + $step - 1) / $step * $step}]
+    set y1 [expr {([tcl::mathfunc::max {*}$ys] + $step - 1) / $step * $step}]
+    foreach {layer via} {Metal1 Metal1 Metal1 Metal2 Metal2 Metal2 Metal2 Metal3 Metal3 Metal3} {
+      set copy [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $copy setIsConnectedToTerm [expr {$layer eq "Metal1"}]
+    }
+  }
+}
+
+# A level may run a second round on the first round's layout, for what the first round's own
+# routing left.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set round_input [dict get {1 11_eco 2 12_eco} $pass]
+set round_output [dict get {1 12_eco 2 13_eco} $pass]
+set round_name [dict get {1 eco_round 2 eco_round2} $pass]
+if {![info exists eco_round_passes]} { set eco_round_passes 1 }
+
 # A metal-and-placement ECO on the routed layout: only the nets whose cells or pins changed are
 # routed again, so the rest of the routing, and its timing, stays as it is.
-open_checkpoint_corners 11_eco
+open_checkpoint_corners $round_input
+if {$pass > $eco_round_passes} {
+  begin_report $round_name
+  note "no round $pass at this level"
+  save_checkpoint $round_output
+  exit
+}
 set_thread_count $route_threads
 set block [ord::get_db_block]
 read_flow_constraints
@@ -13,17 +121,25 @@ set_layer_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
+# gates over the antenna ratio on the routes as they stand, in the rounds that a level gives diodes
+if {![info exists eco_round_diode_passes]} { set eco_round_diode_passes {} }
+set round_diodes [expr {$pass in $eco_round_diode_passes}]
+set antenna_pins {}
+if {$round_diodes} {
+  set antenna_pins [antenna_pins $build_dir/reports/${round_name}_antenna_before.rpt]
+}
+
 # Extraction runs in a session of its own, because it reorders the wires it reads and drops the
 # router's minimum-area patches.
-set spef $build_dir/reports/eco_round.spef
-set snapshot $build_dir/reports/eco_round.odb
+set spef $build_dir/reports/$round_name.spef
+set snapshot $build_dir/reports/$round_name.odb
 write_db $snapshot
 exec env EXTRACT_DB=$snapshot EXTRACT_SPEF=$spef openroad -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
 file delete $snapshot
 read_corner_spefs $spef
 read_flow_constraints_propagated
 
-begin_report eco_round
+begin_report $round_name
 report {report_worst_slack -max -digits 3}
 report {report_worst_slack -min -digits 3}
 report {report_tns -digits 3}
@@ -32,7 +148,7 @@ report {report_tns -digits 3}
 if {![info exists eco_round_repair]} { set eco_round_repair $eco_repair }
 if {!$eco_round_repair} {
   note "no repair at this level"
-  save_checkpoint 12_eco
+  save_checkpoint $round_output
   exit
 }
 
@@ -294,6 +410,11 @@ proc restore_changed {repaired} {
     $inst setLocation {*}$location
   }
 }
+if {$round_diodes} {
+  note "antenna diodes placed: [place_antenna_diodes $antenna_pins $round_name] for [llength $antenna_pins] pins"
+  global_connect
+}
+
 set decap_locked 0
 set decap_cleared 0
 set decap_refilled 0
@@ -405,8 +526,71 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build_dir/reports/eco_round_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-set violations [check_antennas -report_file $build_dir/reports/eco_round_antenna.rpt]
+
+# only where the diode is the net's one change
+set corridors 0
+if {!$round_diodes} { set diode_guides [dict create] }
+dict for {name guides} $diode_guides {
+  set net [$block findNet $name]
+  set pins [lmap pin [net_pins $net] { expr {[string match ${round_name}_diode_* [lindex $pin 0]] ? [continue] : $pin} }]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} continue
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] ne $now} { set moved 1 }
+  }
+  if {$moved} continue
+  restore_diode_guides $net $guides [dict get $diode_gates $name]
+  incr corridors
+}
+if {$round_diodes} { note "diode nets kept on their last global route: $corridors of [dict size $diode_guides]" }
+
+# Detailed routing's last passes work on the guides of the nets at each marker, and merge those that
+# meet into one region. Whole long guides made regions a millimetre long, whose rule checker had not
+# finished after ten minutes on one thread (runs top-15 and top-16), so long guides are cut into
+# pieces of at most 20 gcells first.
+proc split_long_guides {gcells} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set limit [expr {$gcells * ([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0])}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach guide [$net getGuides] {
+      if {[$guide getViaLayer] ne [$guide getLayer]} continue
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      set horizontal [expr {$x1 - $x0 > $y1 - $y0}]
+      set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
+      if {$length <= $limit} continue
+      set layer [$guide getLayer]
+      set to_terminal [$guide isConnectedToTerm]
+      set jumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      for {set start 0} {$start < $length} {incr start $limit} {
+        set end [expr {min($start + $limit, $length)}]
+        if {$horizontal} {
+          set piece [odb::new_Rect [expr {$x0 + $start}] $y0 [expr {$x0 + $end}] $y1]
+        } else {
+          set piece [odb::new_Rect $x0 [expr {$y0 + $start}] $x1 [expr {$y0 + $end}]]
+        }
+        set copy [odb::dbGuide_create $net $layer $layer $piece 0]
+        $copy setIsConnectedToTerm $to_terminal
+        $copy setIsJumper $jumper
+      }
+      incr count
+    }
+  }
+  return $count
+}
+if {$round_diodes} { note "long guides cut: [split_long_guides 20]" }
+
+detailed_route -output_drc $build_dir/reports/${round_name}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set violations [check_antennas -report_file $build_dir/reports/${round_name}_antenna.rpt]
 # The incremental global route that repair_antennas runs marks its guides through crowded gcells, and
 # detailed routing then refuses every guide (DRT-0352), although its first pass over the same crowding
 # converged. The marks are taken off, as -allow_congestion intends.
@@ -429,8 +613,45 @@ if {![info exists eco_round_antenna_rounds]} { set eco_round_antenna_rounds 1 }
 for {set round 0} {$violations > 0 && $round < $eco_round_antenna_rounds} {incr round} {
   repair_antennas -ratio_margin 20 -iterations 1
   note "congested guides unmarked after antenna repair: [unmark_congested_guides]"
-  detailed_route -output_drc $build_dir/reports/eco_round_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  set violations [check_antennas -report_file $build_dir/reports/eco_round_antenna.rpt]
+  detailed_route -output_drc $build_dir/reports/${round_name}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [check_antennas -report_file $build_dir/reports/${round_name}_antenna.rpt]
+}
+
+# Where rerouted nets left gates over the ratio again, those gates get diodes in further rounds of the
+# same kind, each routing again only the nets that got one.
+proc diode_round {prefix report} {
+  global build_dir route_end_iteration round_name
+  set block [ord::get_db_block]
+  set pins [antenna_pins $report]
+  set ::diode_guides [dict create]
+  set ::diode_gates [dict create]
+  global_route -start_incremental
+  set count [place_antenna_diodes $pins $prefix]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_diode_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  dict for {name guides} $::diode_guides {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  dict for {name guides} $::diode_guides {
+    restore_diode_guides [$block findNet $name] $guides [dict get $::diode_gates $name]
+  }
+  split_long_guides 20
+  detailed_route -output_drc $build_dir/reports/${round_name}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  note "antenna diodes placed in $prefix: $count for [llength $pins] pins"
+  return [check_antennas -report_file $report]
+}
+if {![info exists eco_round_diode_rounds]} { set eco_round_diode_rounds 0 }
+for {set round 1} {$round_diodes && $violations > 0 && $round < $eco_round_diode_rounds} {incr round} {
+  set violations [diode_round ${round_name}_$round $build_dir/reports/${round_name}_antenna.rpt]
 }
 
 filler_placement -prefix FILLER_ $filler_cells
@@ -444,4 +665,4 @@ note "routing violations: [detailed_route_num_drvs]"
 note "antenna violations after the ECO route: $violations"
 report {check_placement -verbose}
 
-save_checkpoint 12_eco
+save_checkpoint $round_output

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] $level routing.tcl]
 
-open_checkpoint_corners 12_eco
+open_checkpoint_corners 13_eco
 set block [ord::get_db_block]
 
 # hand-off netlist without the cells that carry no signal, and the routed database

@@ -41,9 +41,18 @@ proc section {title text {limit 100000}} {
   if {[llength $lines] > $limit} { puts $::report "([expr {[llength $lines] - $limit}] more lines)" }
 }
 
-# both levels, linked flat
+# Both levels, linked flat, on the Liberty that sign-off reads: the flow platform's copy of the kit's
+# views. The kit's own cell library is a later revision, which the flow repairs against and which
+# reads the top's slowest path 0.15 ns slower (run top-16).
 source flow/kit.tcl
-foreach library [dict get $corner_libs $corner] { read_liberty $library }
+set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set signoff_libs [dict create \
+  slow [list $platform_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $platform_lib_dir/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list $platform_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $platform_lib_dir/${sram_master}_fast_1p32V_m55C.lib]]
+foreach library [dict get $signoff_libs $corner] {
+  if {![file readable $library]} { error "no Liberty at $library" }
+  read_liberty $library
+}
 set part_netlist [setting PART_NETLIST $build/bf_part/final.v]
 set top_netlist [setting TOP_NETLIST $build/bf_top/final.v]
 read_verilog $part_netlist

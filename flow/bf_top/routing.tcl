@@ -25,8 +25,9 @@ set route_threads 8
 # ratio after detailed routing (run top-15, 49 at a margin of 20% in run top-14, 146 without in run
 # top-13), because the detailed routes differ from the global ones. The route stage adds none: on the
 # 288 um spine its diodes (249 for 139 nets) left its second detailed route stuck at 105 shorts and
-# spacing markers for six iterations (run top-12). Nor does the ECO round: one round of 106 diodes
-# after its route left detailed routing stuck at 88 markers (run top-15).
+# spacing markers for six iterations (run top-12). Nor does repair_antennas in the ECO round: one round
+# of 106 diodes after its route left detailed routing stuck at 88 markers (run top-15). The second ECO
+# round below places diodes of its own for what is left.
 set antenna_iterations {groute 4 route 0 eco 0}
 set antenna_groute_margin 50
 
@@ -155,6 +156,15 @@ set eco_round_repair 1
 set eco_round_setup_repair 1
 set eco_round_lock_unchanged 1
 set eco_round_antenna_rounds 0
+# A second round takes the electrical limits again on the first round's extracted routes, where its
+# new wire buffers had been sized on estimates (wire13956/X at 716 fF, run top-15), and gives each gate
+# still over the antenna ratio a diode beside it, legalised and routed with the round's other changes.
+set eco_round_passes 2
+set eco_round_diode_passes {2}
+# Rerouted, a few nets broke the ratio at other gates, and a diode that the router joined above the
+# gate's own metal did not count (3 nets left after one round, 2 after two and 1 after three, run
+# top-16), so the round gives diodes up to five times.
+set eco_round_diode_rounds 5
 # Hold in shift is repaired in the round too, on the extracted layout: the tree stage's repair on
 # estimates left -0.216 ns from aclk to clk into the configuration shadow (run top-13). The hold
 # buffers then get slew and capacitance repair (hold12972 drove 805 fF across the spine, run top-13).
