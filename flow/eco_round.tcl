@@ -343,6 +343,48 @@ foreach mode $eco_round_hold_modes {
 # and may repair slew and capacitance again on the nets that the hold buffers drive
 if {[info exists eco_round_nets_after_hold] && $eco_round_nets_after_hold} { repair_nets }
 
+# Resizer's repair buffers nets on estimated parasitics only, and passes over the extracted ones (it
+# left wire13946 driving 642 fF against 600 in both rounds, run top-16). In the rounds that a level
+# names, each buffer or inverter still over its capacitance limit on the extracted parasitics takes
+# the smallest drive of its kind with half its load to spare, and each driving a pin over its slew
+# limit takes twice its drive. The kit's limits grow with the drive (0.6 pF for sg13g2_buf_2).
+proc size_up_drivers {} {
+  set factors [dict create]
+  foreach check {-max_capacitance -max_slew} {
+    tee -quiet -variable text "report_check_types $check -violators -digits 4"
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $line -> name limit value]} continue
+      set factor [expr {$check eq "-max_slew" ? 2.0 : 1.5 * $value / $limit}]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $factors $cell] || [dict get $factors $cell] < $factor} { dict set factors $cell $factor }
+      }
+    }
+  }
+  set count 0
+  dict for {name factor} $factors {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} continue
+    set target ""
+    foreach bigger {2 4 8 16} {
+      if {$bigger >= $size * $factor && [llength [get_lib_cells -quiet */${family}_$bigger]]} {
+        set target ${family}_$bigger
+        break
+      }
+    }
+    if {$target eq ""} continue
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    puts "sized $name from $master to $target"
+    incr count
+  }
+  return $count
+}
+if {![info exists eco_round_driver_passes]} { set eco_round_driver_passes {} }
+if {$pass in $eco_round_driver_passes} { note "drivers sized up on the extracted parasitics: [size_up_drivers]" }
+
 # Where the repair needs more room than the rows keep free beside the decap, the decap under the new
 # and changed cells gives way first. Only if that is not enough is all decap taken out and put back in
 # the gaps that remain after legalisation, which costs a reroute of much of the layout's Metal1.

@@ -165,6 +165,7 @@ set eco_round_diode_passes {2}
 # gate's own metal did not count (3 nets left after one round, 2 after two and 1 after three, run
 # top-16), so the round gives diodes up to five times.
 set eco_round_diode_rounds 5
+set eco_round_driver_passes {2}
 # Hold in shift is repaired in the round too, on the extracted layout: the tree stage's repair on
 # estimates left -0.216 ns from aclk to clk into the configuration shadow (run top-13). The hold
 # buffers then get slew and capacitance repair (hold12972 drove 805 fF across the spine, run top-13).
