@@ -315,6 +315,16 @@ on its own extraction, and hold is the worst over both corners.
      - 0
      - 12,532
      - 3,529.44 x 2,044.98
+   * - ``top-16``
+     - bf_top
+     - second ECO round, sign-off of its layout checks (no DRC or LVS)
+     - +0.060
+     - 0.000
+     - +0.036
+     - 0
+     - 0 (router)
+     - 12,532
+     - 3,529.44 x 2,044.98
 
 Records:
 
@@ -371,3 +381,6 @@ Records:
   leftover latency, and an ECO round that moved every cell.
 * ``top-15``: split clock trees, hold in shift, decap at four free sites, and
   the whole sign-off of the top at one lane.
+* ``top-16``: a second ECO round with its own antenna diodes, kept on their nets'
+  last global route with long guides cut, drivers sized up on the extracted
+  parasitics, and flat timing on sign-off's Liberty.
