@@ -7,6 +7,12 @@ layout, built by hand from top-15's ``12_eco`` database with the stage's own
 command (``ECO_PASS=2 flow/run.sh ... flow/eco_round.tcl``, then the final and
 GDS stages), and judges it with the sign-off checks that the round can change.
 
+.. image:: img/top-16_routed.png
+   :width: 600
+
+The routed top after the second round (``img/top-16_routed.png``, from the
+sized run's ``final.def`` by ``flow/image.py``).
+
 Antenna diodes
 --------------
 
