@@ -243,6 +243,13 @@ list. The table gives the files as the flow writes them in ``build/LEVEL/``.
      - ``flow/bf_top.pins``, ``flow/bf_part.pins``
      - by hand, frozen with the RTL
 
+The flow, the partition's timing models and the SPEF files rest on the kit's
+own Liberty (standard-cell library revision 0.1.4). Sign-off and the flat
+timing check read the flow platform's copy of the kit's Liberty (revision
+0.1.3), which times the top's slowest path about 0.15 ns faster (run top-16).
+A chip-level timing run on the kit's own Liberty therefore reads the block's
+slack as the flow does, with that margin left.
+
 The timing models carry no clock insertion arcs. The partition's own insertion
 delay at each corner is written beside its model (``bf_part_CORNER.latency``),
 and the top's clock plan leads each partition's clock pin by that amount. The

@@ -87,7 +87,8 @@ built by the committed flow from the same RTL.
 The project needs the installed `signoff` command (the sign-off), Verilator,
 Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout and the IHP SG13G2
 kit in `$PDK_ROOT/ihp-sg13g2`. Python 3 runs the model. OpenRCX reads the IHP SG13G2
-extraction rules of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) at run time.
+extraction rules of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) at run time, and
+flat timing reads the Liberty copy there, which is the one that sign-off reads.
 
 ## Test command
 
