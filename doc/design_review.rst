@@ -35,7 +35,7 @@ the plan against the requirements.
      - The ``aclk`` offset behind ``clk`` at the pins is never timed, which hides a hold miss.
      - costs margin
      - The integration notes give the offset per corner, and the ``func`` and ``bist`` constraints apply it as early and late source latency. The ``aclk`` tree is delayed at its port until its registers, offset included, meet the ``clk`` registers.
-     - source latency in ``sdc/bf_top.func.sdc`` and ``bist``; ``aclk`` balanced to 4.129 ns against 4.142 ns of ``clk`` (run top-7); top sign-off hold passes in every mode and corner, setup and ``scripts/flat_timing.tcl`` open (run top-7)
+     - source latency in ``sdc/bf_top.func.sdc`` and ``bist``; ``aclk`` balanced to 4.129 ns against 4.142 ns of ``clk`` (run top-7); top sign-off setup and hold pass in every mode and corner, and ``scripts/flat_timing.tcl`` passes with both levels together (run release-1: setup +0.060 ns, hold +0.036 ns)
    * - R5
      - The latency table counted the sample read one cycle short, and a reset in mid-compute fired the latency assertion.
      - costs margin
@@ -90,7 +90,7 @@ the plan against the requirements.
      - A 200 um spare-cell grid leaves cells more than 150 um from a group.
      - blocks a checklist target
      - A grid of at most 140 um with at least three rows of groups in the band.
-     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-4; 112.1 and 156.3 um at the top, runs top-7 and top-9, where the groups in the row adders' fences had been pushed out; groups now join the fence they fall in, 286 members in row0's fence in run top-10; not measured on a final top at one lane, open)
+     - ``scripts/checklist.tcl`` on the final layouts (140 um grid; worst cell 92.3 um straight and 130.5 um Manhattan in the partition, run partition-4; 112.1 and 156.3 um at the top, runs top-7 and top-9, where the groups in the row adders' fences had been pushed out; groups now join the fence they fall in, 286 members in row0's fence in run top-10; at one lane 98.1 um straight and 138.7 um Manhattan at the top, runs top-15 and release-1, pass)
    * - N1
      - One reset asserted asynchronously corrupts the other domain, for example the shadow loads while the register file clears.
      - blocks a requirement
@@ -147,7 +147,7 @@ goals were fixed. These are its findings.
      - The outline ceilings did not nest: a partition three rows taller moves the partition rows' pitch from 870 to 900 um and adds about 146,000 um2 of die, over the top's first ceiling.
      - costs a target
      - The partition's ceiling is 1,335,000 um2 (four more rows) and the top's 7,250,000 um2, which covers one pitch step.
-     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,678 um2, run partition-6; top 7,204,293 um2, run top-13, and 7,217,634 um2, run top-15, all pass)
+     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,678 um2, run partition-6; top 7,204,293 um2, run top-13, and 7,217,634 um2, runs top-15 and release-1, all pass)
 
 Changed top floorplan
 ---------------------
@@ -176,9 +176,9 @@ right. Three findings followed.
      - A ratio of 1.75 is not about 1.6, and the width cannot shrink below two partitions and the spine.
      - costs a target
      - None. The plan reads "about 1.6:1" as within 10% (1.44 to 1.76), and adding 191 um of height would pull the top below 52%.
-     - the checklist's outline (runs top-13 and top-15: 1.73, pass)
+     - the checklist's outline (runs top-13, top-15 and release-1: 1.73, pass)
    * - N6
      - The top's TopMetal1 does not cross the pixel band or the gap between the partition rows, so the south partitions are fed from the south taps over long TopMetal2 runs, and the pixel banks are fed over Metal5.
      - blocks a requirement
      - None before the drop is measured. The Metal5 straps are the pixel banks' macro grid, since their supply pins are upright on Metal4, as in the partition. The drop along the TopMetal2 runs is the top's sign-off IR check at its six taps.
-     - the top's ``ir`` check against its 0.96% share (run top-13: 0.782% VDD, 0.743% VSS, pass); at two lanes 35% of the current across the pixel band ran on TopMetal1 beside the spine and 51% in it (run ir-2)
+     - the top's ``ir`` check against its 0.96% share (run top-13: 0.782% VDD, 0.743% VSS, pass; run release-1: 0.698% and 0.678%, pass); at two lanes 35% of the current across the pixel band ran on TopMetal1 beside the spine and 51% in it (run ir-2)

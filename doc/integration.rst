@@ -119,7 +119,7 @@ must be held released (high) while shifting. The block has 20 chains, each with 
      - ``aclk``
      - 837 flops
 
-Chain lengths are those of run top-15. Each level's build folder lists every
+Chain lengths are those of run release-1. Each level's build folder lists every
 chain in shift order in ``scan_chains.csv``. Every ``scan_out`` is known after
 reset.
 
@@ -135,7 +135,7 @@ Outline
 -------
 
 The block is 3,529.44 x 2,044.98 um (7.218 mm2, 1.73:1), with its long edge
-south. Each partition is 1,600.32 x 820.26 um (run top-15).
+south. Each partition is 1,600.32 x 820.26 um (run release-1).
 
 Pins
 ----
@@ -191,12 +191,12 @@ beamforming power.
      - 0.026% (0.312 mV)
      - 0.030% (0.357 mV)
      - 0.64%
-     - partition-7
+     - release-1
    * - ``bf_top``, partitions' current included
-     - 0.699% (8.38 mV)
+     - 0.698% (8.38 mV)
      - 0.678% (8.14 mV)
      - 0.96%
-     - top-15
+     - release-1
 
 The top's analysis feeds each rail at its TopMetal2 taps and draws each
 partition's current at one node near the partition's centre (run ir-2). The maps in
@@ -328,23 +328,23 @@ top's paths from the partition's outputs is optimistic by up to that amount.
 Open items
 ----------
 
-The block is not signed off. The partition passes its whole sign-off (run
-partition-7). The top, run top-15, misses these, each listed with its figures
-in ``signoff/pending``:
+Both levels are signed off (run release-1: SIGNOFF PASS at ``bf_part`` and
+``bf_top`` with ``--release``), and the project's own checks pass. What the
+views do not include:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State at run top-15
-   * - antenna
-     - 56 top nets over the ratio of 200 (worst 1,035 on Metal3)
-   * - electrical
-     - one pin over the slew limit and two over the capacitance limit, on wire
-       buffers that the last repair placed
-   * - flat timing
-     - the two levels together on the flow's own parasitics miss setup by
-       0.110 ns and hold by 0.002 ns, where the top alone passes sign-off
+     - State at run release-1
+   * - metal fill in the parasitics
+     - the fill is added in the GDS only, so the SPEF files and the timing
+       figures leave out its capacitance
+   * - antenna at the partition inputs
+     - the partition's abstract carries no antenna data; each partition input,
+       and each gate that a partition output drives, has a diode beside it
+   * - extra DRC rule decks
+     - left out of the release above 10,000 cells, at both levels
 
 The timing models give each partition output its latest clock-to-output for
 hold as well, up to 55 ps later than the earliest at the slow corner, so hold

@@ -325,6 +325,26 @@ on its own extraction, and hold is the worst over both corners.
      - 0 (router)
      - 12,532
      - 3,529.44 x 2,044.98
+   * - ``release-1``
+     - bf_part
+     - whole sign-off and ``--release``, SIGNOFF PASS
+     - +0.459
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 18,419
+     - 1,600.32 x 820.26
+   * - ``release-1``
+     - bf_top
+     - whole sign-off and ``--release``, SIGNOFF PASS
+     - +0.060
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 12,532
+     - 3,529.44 x 2,044.98
 
 Records:
 
@@ -384,3 +404,5 @@ Records:
 * ``top-16``: a second ECO round with its own antenna diodes, kept on their nets'
   last global route with long guides cut, drivers sized up on the extracted
   parasitics, and flat timing on sign-off's Liberty.
+* ``release-1``: ``make signoff`` from a clean checkout and ``signoff run
+  --release`` at both levels, SIGNOFF PASS at both, with the own checks.

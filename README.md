@@ -9,64 +9,65 @@ It is hardened as four partitions (`bf_part`, eight channels each) and a top
 
 ![bf_part routed](runs/img/bf_part_routed.png)
 
-The partition after routing and fill (run partition-6): sample banks along the
-north and south edges, the logic band between them, pins on the spine's edge.
+The partition after routing (run partition-6, rebuilt identically in run
+release-1): sample banks along the north and south edges, the logic band
+between them, pins on the spine's edge.
 
 ## Targets
 
-Figures name the run that gave them (`runs/runs.rst`). The design is not signed
-off. The partition gives SIGNOFF PASS (run partition-7, the layout of run
-partition-6 judged again). The top, on its redesigned floorplan at 52% in the
-spine and the I/O strip, was routed to GDS and judged by the whole sign-off
-(run top-15): DRC and LVS after fill, setup and hold in every mode, port
-skew, IR, power and the goals pass, and it misses 56 antenna nets and three
-electrical pins.
+Figures name the run that gave them (`runs/runs.rst`). Both levels are signed
+off: the release run (run release-1, `make signoff` from a clean checkout and
+`signoff run --release` at both levels) gives SIGNOFF PASS at `bf_part` and
+`bf_top` in all three modes, and the project's own checks pass.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, bf_part | 8.333 ns at the slow corner, all modes | setup +0.459 ns, hold +0.037 ns (worst over modes and corners) | partition sign-off, partition-7 |
-| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | setup +0.040 ns, hold +0.030 ns (worst over modes and corners) | top sign-off, top-15 |
-| port skew | within 0.5 ns of the port registers' mean | bf_part 0.251 ns, bf_top 0.416 ns | partition-7, top-15 |
-| cycles per angle | at most 18,458 | 18,458 | bench run workload, partition-7 and top-15 |
-| cells, bf_part | estimate 17,000, ceiling 34,000 | 18,419 after synthesis | synthesis-2 |
-| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,532 after synthesis | top-15 |
-| outline, bf_part | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | partition-7 (goals) |
-| outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,044.98 um, 7,217,634 um2, 1.73:1 | top-15 (goals, checklist) |
+| core clock, bf_part | 8.333 ns at the slow corner, all modes | setup +0.459 ns, hold +0.037 ns (worst over modes and corners) | partition sign-off, release-1 |
+| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | setup +0.060 ns, hold +0.036 ns (worst over modes and corners) | top sign-off, release-1 |
+| port skew | within 0.5 ns of the port registers' mean | bf_part 0.251 ns, bf_top 0.416 ns | release-1 |
+| cycles per angle | at most 18,458 | 18,458 | bench run workload, release-1 |
+| cells, bf_part | estimate 17,000, ceiling 34,000 | 18,419 after synthesis | synthesis-2, release-1 |
+| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,532 after synthesis | release-1 |
+| outline, bf_part | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | release-1 (goals) |
+| outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,044.98 um, 7,217,634 um2, 1.73:1 | release-1 (goals, checklist) |
 | partition utilization | 53% | 106 band rows sized for 53% at placement | synthesis-2 |
-| top utilization | 52% in each region | spine 51.1%, I/O strip 54.8% at placement | top-15 (check_floorplan) |
-| coverage | 90% of lines and branches | bf_part 99.6% and 98.6%, bf_top 99.3% and 98.8% | partition-7, top-15 |
-| mutants | 85% of all, 70% of control | bf_part 86.7% and 85.0%, bf_top 93.3% and 95.0% | partition-7, top-15 |
-| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.030%, bf_top 0.699% VDD, 0.678% VSS | partition-7, top-15 |
-| power at beamforming | reported | bf_part 63.59 mW, bf_top 287.9 mW with its four partitions | partition-7, top-15 |
-| spare cells | about 2%, within 150 um of every cell | bf_part 137.6 um Manhattan at worst; bf_top 1.59% of cell area, 138.7 um | checklist, partition-6 and top-15 |
-| decap | at least half of the free row area | bf_part 71.2%, bf_top 60.1% | checklist, partition-6 and top-15 |
-| antenna | no net over the ratio | bf_part 0; bf_top 56 nets (open) | partition-7, top-15 |
-| electrical | Liberty's slew, capacitance and fanout | bf_part clean; bf_top 1 slew and 2 capacitance pins (open) | partition-7, top-15 |
-| DRC and LVS after fill | clean | bf_part clean; bf_top clean (DRC 0 markers, density deck included) | partition-7, top-15 |
-| fill density | the kit's rules | bf_part: every layer inside its range (Metal2 36.2%, the lowest against 35%); bf_top: every layer inside its range (GatPoly 19.7% against 15%, TopMetal2 65.9% against 70%) | partition-7, top-15 |
-| scan | 20 chains, 4 per partition | 4 x 572 or 573 per partition, 1,057, 1,058 and 1,058 on clk and 837 on aclk at the top; every chain shifts on the final netlists | top-15 (scan_shift.py) |
-| BIST on the final netlist | every macro passes | all 20 pass on the final netlists; with faults in u_part2 and pixel bank 1 it reads 0x00020f00 and names those five macros | top-15 (bist_macros.py) |
-| four-state reset | no control output unknown after reset | 10 and 35 control bits known for 400 cycles | top-15 (reset_x.py) |
-| partition timing models | agree with the partition's own port timing | within 3.8 ps at every corner; hold from outputs up to 55 ps optimistic | check_views.tcl on partition-6's layout |
-| flat timing | both levels together, every mode and corner | setup -0.110 ns, hold -0.002 ns on the flow's parasitics (open) | top-15 (flat_timing.tcl) |
+| top utilization | 52% in each region | spine 51.1%, I/O strip 54.8% at placement | release-1 (check_floorplan) |
+| coverage | 90% of lines and branches | bf_part 99.6% and 98.6%, bf_top 99.3% and 98.8% | release-1 |
+| mutants | 85% of all, 70% of control | bf_part 86.7% and 85.0%, bf_top 93.3% and 95.0% | release-1 |
+| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.030%, bf_top 0.698% VDD, 0.678% VSS | release-1 |
+| power at beamforming | reported | bf_part 63.59 mW, bf_top 287.95 mW with its four partitions | release-1 |
+| spare cells | about 2%, within 150 um of every cell | bf_part 1.86% of cell area, 137.6 um Manhattan at worst; bf_top 1.59%, 138.7 um | checklist, release-1 |
+| decap | at least half of the free row area | bf_part 71.2%, bf_top 60.2% | checklist, release-1 |
+| antenna | no net over the ratio | 0 at both levels | release-1 |
+| electrical | Liberty's slew, capacitance and fanout | clean at both levels | release-1 |
+| DRC and LVS after fill | clean | clean at both levels (0 markers, density deck included) | release-1 |
+| fill density | the kit's rules | every layer inside its range at both levels (lowest Metal2 36.2% and 37.4% against 35%, highest TopMetal2 65.9% at the top against 70%) | release-1 |
+| scan | 20 chains, 4 per partition | 4 x 572 or 573 per partition, 1,057, 1,058 and 1,058 on clk and 837 on aclk at the top; every chain shifts on the final netlists | release-1 (scan_shift.py) |
+| BIST on the final netlist | every macro passes | all 20 pass on the final netlists; with faults in u_part2 and pixel bank 1 it reads 0x00020f00 and names those five macros | release-1 (bist_macros.py) |
+| four-state reset | no control output unknown after reset | 10 and 35 control bits known for 400 cycles | release-1 (reset_x.py) |
+| partition timing models | agree with the partition's own port timing | within 3.8 ps at every corner; hold from outputs up to 55 ps optimistic | check_views.tcl, release-1 |
+| flat timing | both levels together, every mode and corner | setup +0.060 ns, hold +0.036 ns, on sign-off's Liberty | release-1 (flat_timing.tcl) |
 
 ## Status
 
 `LANES` is 1. The RTL and the pin-order files `flow/bf_part.pins` and
-`flow/bf_top.pins` are frozen again at commit `54f2eb6`, which set it (run
+`flow/bf_top.pins` are frozen at commit `54f2eb6`, which set it (run
 synthesis-2); a later commit changed only comments in `bf_sequencer`. From here an RTL change needs a reason from a report, a review or
 a failing test, written in its commit and run record.
 
-Open items stand with their figures in `signoff/pending`: the top's 56
-antenna nets, its three electrical pins, flat timing (setup -0.110 ns and hold -0.002 ns on the flow's own
-parasitics), and the partition's cell count over its estimate.
+`signoff/pending` holds one row of the project's own: the partition's 18,419
+cells after synthesis against the estimate of 17,000 (under the ceiling of
+34,000). Timing is read on the routed, antenna-repaired database with its
+decap; the metal fill is added in the GDS only, so its capacitance is not in
+the extraction. At the release the kit's extra DRC rule decks are left out
+above 10,000 cells, at both levels.
 
 ## Release 1.0
 
-Release 1.0 has not been cut. Its release run, `make signoff` from a clean
-checkout followed by `signoff run --release` at both levels, has not been run,
-since the top is not signed off. The figures above come from the runs named,
-built by the committed flow from the same RTL.
+Release 1.0 is commit `969fdba`: the RTL, constraints and flow that the release
+run built (run release-1). Later commits change only run records and
+documents. Its sign-off verdicts are SIGNOFF PASS at `bf_part` (30 checks
+passed) and `bf_top` (31) with `--release`.
 
 ## Repository
 
