@@ -150,7 +150,11 @@ called directly, while the top's sign-off finished:
    * - ``scripts/check_floorplan.tcl`` on the placed top
      - spine 0.511 and strip 0.548 against 0.52: pass
 
-MAKE_OWN_CHECKS
+The second run is ``make own-checks`` inside ``make signoff``. Its make found
+the keys of the partition's ``12_eco`` and the top's route stages changed by
+the commits pulled during the run (``flow/eco_round.tcl`` and
+``flow/bf_top/routing.tcl``), and built those stages again from the same
+inputs before the checks.
 
 What was not run or not measured
 --------------------------------
