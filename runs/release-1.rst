@@ -154,7 +154,11 @@ The second run is ``make own-checks`` inside ``make signoff``. Its make found
 the keys of the partition's ``12_eco`` and the top's route stages changed by
 the commits pulled during the run (``flow/eco_round.tcl`` and
 ``flow/bf_top/routing.tcl``), and built those stages again from the same
-inputs before the checks.
+inputs before the checks. Both came out identical, so no later stage ran again:
+the signed-off ``final.gds``, ``final.odb``, ``final.def`` and ``final.v`` of
+both levels have the same SHA-256 sums before and after. Every own check
+passed there with the same figures as above (no ``failed`` line in the
+log), and ``make signoff`` ended without a failure.
 
 What was not run or not measured
 --------------------------------
