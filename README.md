@@ -16,9 +16,11 @@ between them, pins on the spine's edge.
 ## Targets
 
 Figures name the run that gave them (`runs/runs.rst`). Both levels are signed
-off: the release run (run release-1, `make signoff` from a clean checkout and
-`signoff run --release` at both levels) gives SIGNOFF PASS at `bf_part` and
-`bf_top` in all three modes, and the project's own checks pass.
+off: the release run (run release-1, `make signoff` in a new clone with an empty
+build folder, and `signoff run --release` at both levels) gives SIGNOFF PASS at
+`bf_part` and `bf_top` in all three modes, and the project's own checks pass.
+The clone was moved forward to the release commit during the run, at stages
+that the change did not touch, as the record states.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
