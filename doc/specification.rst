@@ -666,10 +666,16 @@ partition's corner for a partition pin, and the detour to it put the net's
 driver over its load limit (run top-20). After its routing the round checks
 load and slew on its closing extraction, sizes the drivers over their limits,
 routes their nets again and gives diodes to any net that this breaks again.
-A net that the round's incremental global route sends more than three times
-round its pins' box, and 500 um beyond it, gets that box, one gcell wider, as
-its guide on every layer (run release-1.1: three nets of about 5 mm for a few
-hundred micrometres, and -4.576 ns). The router's own antenna repair is not used on the routed top,
+A net that the round's incremental global route sends more than twice round
+its pins' box, and 200 um beyond it, gets that box, one gcell wider, as its
+guide on every layer (run release-1.1: three nets of about 5 mm for a few
+hundred micrometres, and -4.576 ns). A tree over a few pins is about as long as
+its box's half perimeter; at three times and 500 um, a gate's net of about
+1.7 mm over a 450 um box had been left, and the BIST controller's paths failed
+by up to 1.395 ns (run top-22). In the rounds that size drivers, a gate over
+its load or slew limit that the kit makes in no larger drive gets an
+sg13g2_buf_4 at its output, which takes its load (an sg13g2_o21ai_1 had driven
+0.38 pF at 5.65 ns, run top-22). The router's own antenna repair is not used on the routed top,
 since its incremental global route left detailed routing stuck (runs top-12 and
 top-15).
 

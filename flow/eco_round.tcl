@@ -72,7 +72,10 @@ proc net_guides {net} {
 
 # A net that the incremental global route sends far round its pins' box gets that box, one gcell wider,
 # on every routing layer as its guide. Three nets of the release build's top ran about 5 mm for a few
-# hundred micrometres (1.1 pF on sg13g2_buf_2, -4.576 ns at a reset pin, run release-1.1).
+# hundred micrometres (1.1 pF on sg13g2_buf_2, -4.576 ns at a reset pin, run release-1.1). A tree
+# over a few pins is about as long as its box's half perimeter, so guides over twice that and 200 um
+# are a detour: at three times and 500 um, a gate's net of about 1.7 mm over a 450 um box was left
+# (0.38 pF on an sg13g2_o21ai_1, run top-22).
 proc straighten_detours {nets} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -104,7 +107,7 @@ proc straighten_detours {nets} {
       set box [$guide getBox]
       incr routed [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
     }
-    if {$routed <= 3 * $span + [ord::microns_to_dbu 500.0]} continue
+    if {$routed <= 2 * $span + [ord::microns_to_dbu 200.0]} continue
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     foreach {layer via} {Metal1 Metal1 Metal1 Metal2 Metal2 Metal2 Metal2 Metal3 Metal3 Metal3 Metal3 Metal4 \
         Metal4 Metal4 Metal4 Metal5 Metal5 Metal5} {
@@ -471,6 +474,36 @@ if {[info exists eco_round_nets_after_hold] && $eco_round_nets_after_hold} {
 # twice its drive. Where no drive is that large, the largest one serves: a sg13g2_buf_8 at 971 fF
 # against 600 had been left as it was, and sign-off failed its load and the slew at its diodes (run
 # top-20). The kit's limits grow with the drive (0.6 pF for sg13g2_buf_2).
+proc buffer_driver_output {name} {
+  global round_name driver_buffer_cell
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  if {$output eq "" || [[$output getNet] isDoNotTouch]} { return 0 }
+  set net [$output getNet]
+  set index 0
+  while {[$block findInst ${round_name}_drive_$index] ne "NULL"} { incr index }
+  set master [[ord::get_db] findMaster $driver_buffer_cell]
+  set buffer [odb::dbInst_create $block $master ${round_name}_drive_$index]
+  set inner [odb::dbNet_create $block ${round_name}_drive_net_$index]
+  $output disconnect
+  $output connect $inner
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $inner }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  # at the gate's output pin; legalisation finds the site
+  lassign [$output getAvgXY] found x y
+  if {!$found} { lassign [$inst getLocation] x y }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+if {![info exists driver_buffer_cell]} { set driver_buffer_cell sg13g2_buf_4 }
+
 proc size_up_drivers {} {
   global dont_use_cells
   set factors [dict create]
@@ -515,7 +548,17 @@ proc size_up_drivers {} {
       lappend sizes $drive
     }
     set sizes [lsort -integer -unique $sizes]
-    if {![llength $sizes]} continue
+    # A gate that the kit makes in no larger drive gets a buffer at its output, which takes its load:
+    # an sg13g2_o21ai_1 of the BIST controller drove 0.20 pF at 2.97 ns after the first round and
+    # 0.38 pF at 5.65 ns after the second, -1.395 ns on its paths (run top-22).
+    if {![llength $sizes]} {
+      if {[string match sg13g2_buf* $family] || [string match sg13g2_inv* $family]} continue
+      if {[buffer_driver_output $name]} {
+        puts "buffered the output of $name ($master), which the kit makes in no larger drive"
+        incr count
+      }
+      continue
+    }
     set target ${family}_[lindex $sizes end]
     foreach drive $sizes {
       if {$drive >= $size * $factor} {
