@@ -425,6 +425,16 @@ on its own extraction, and hold is the worst over both corners.
      - -
      - 12,531
      - 3,529.44 x 2,044.98
+   * - ``top-23``
+     - bf_top
+     - release-1.1's top through both ECO rounds with the tighter detour bound, final layout, sign-off ``--only`` and flat timing with fill
+     - +0.117 (flat +0.058)
+     - 0.000
+     - +0.029 (flat +0.026)
+     - 0
+     - -
+     - 12,523
+     - 3,529.44 x 2,044.98
    * - ``release-1.1``
      - bf_part
      - make signoff and ``--release``, SIGNOFF PASS
@@ -529,6 +539,10 @@ Records:
   second round's repairs after routing.
 * ``top-22``: the release build's top with its detours straightened; the
   first round passes its safeguard, the second stops on the BIST paths.
+* ``top-23``: the release build's top with detours straightened above twice
+  their box and weak gates buffered at their outputs; both rounds end with no
+  violation, sign-off's timing, power and IR checks pass, flat timing and the
+  timing models of both levels pass; the top's sign-off record renewed.
 * ``release-1.1``: make signoff from an empty build; the partition signed off
   with ``--release``, the top stopped in its first ECO round on three nets
   routed with 5 mm detours.
