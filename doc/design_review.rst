@@ -203,42 +203,42 @@ no run of its own. Ten findings followed.
      - Sign-off's default corners read the flow platform's Liberty (cell library revision 0.1.3), while the flow and the views rest on the kit's own (0.1.4), on which the top's slowest path reads 0.15 ns slower: +0.060 ns at release 1.0 is -0.092 ns on the kit's library.
      - costs margin
      - Every corner of both levels names the kit's Liberty for the cells and the 512x64 SRAM in the sign-off configurations, and flat timing reads the same files. The slowest path (``head_first`` through 256 operand gates of four banks into each bank's adder and ``wdata``) takes its select from a register of its own at each bank.
-     - partition sign-off on the kit's Liberty with ``--release`` (run release-1.1, pass); the top meets setup and hold at sign-off on a development layout (run top-21: +0.377 ns, +0.039 ns); the release build's top stopped in its first ECO round (run release-1.1, pending row ``top_eco_round``)
+     - sign-off of both levels on the kit's Liberty with ``--release`` (run release-1.1, pass): the partition +0.305 ns setup and +0.034 ns hold, the top +0.117 ns and +0.029 ns; an earlier release build's top stopped in its first ECO round on detours of its incremental global route, which the round now straightens (runs top-22 and top-23)
    * - H2
      - The partitions' clock pins arrive 0.7 to 0.9 ns after their targets (run top-15), so the partition's registers clock after the top's at the crossing and the partial sums lose that much setup.
      - costs margin
      - The partitions' clock pins get a root of their own at the port, and the top's trees and each branch are delayed until the partition's crossing registers meet the top's at the slow and fast corners. The estimates read the top's trees 0.45 ns early, so the first ECO round trims the port delay chains on its extraction; the partition's crossing latency is written at an ideal clock slew.
-     - ``scripts/crossing_skew.tcl`` in flat timing, bound 0.25 ns: -0.96 to -0.70 ns at slow with the plan on estimates alone (run top-20), -0.125 to +0.135 ns at slow and +0.014 to +0.094 ns at fast with the trim (run top-21); not read on a release layout of the top. Hold buffers on the crossing: 2 at release 1.0, 202 at run top-20, 183 at run top-21 (run release-1.1)
+     - ``scripts/crossing_skew.tcl`` in flat timing, bound 0.25 ns: -0.96 to -0.70 ns at slow with the plan on estimates alone (run top-20), -0.125 to +0.135 ns at slow and +0.014 to +0.094 ns at fast with the trim (run top-21), -0.178 to -0.015 ns at slow and +0.006 to +0.068 ns at fast on the release layout (run release-1.1). Hold buffers on the crossing: 2 at release 1.0, 685 in ``func`` at run top-15, 202 at run top-20, 183 at run top-21, 37 at release 1.1 (run release-1.1)
    * - H3
      - The flow reads the top's constraints in a two-corner session with the slow corner's ``aclk`` offset at both corners, which under-repairs ``aclk``-to-``clk`` hold at the fast corner by about 0.18 ns, and balances the branches on the slow corner alone.
      - costs margin
      - Hold is repaired once with each corner role's offset, and the partition branches are balanced on the worse of the two corners.
-     - the flow's hold repair with both offsets (runs partition-8 and top-17); the top's sign-off hold at the fast corner +0.039 ns on a development layout (run top-21)
+     - the flow's hold repair with both offsets (runs partition-8 and top-17); the top's sign-off hold at the fast corner +0.029 ns in ``func`` and ``shift`` (run release-1.1)
    * - H4
      - The top draws Metal5 straps over each pixel bank, where the requirement puts the top's power on TopMetal1 and TopMetal2, and the floorplan check took its layers from the project's own settings.
      - blocks a requirement
      - TopMetal1 straps over each column of the banks' Metal4 supply pins with via stacks whose Metal5 pads are the grid's only Metal5. The floorplan check holds each level to the requirement's layers.
-     - ``scripts/check_floorplan.tcl``: fails on release 1.0 (``supply straps on Metal1 Metal5 TopMetal1 TopMetal2``), passes on the new grid (run top-17); sign-off's grid and IR checks pass on a development layout (run top-20: 0.169% at the top's own power, the partitions' power not linked)
+     - ``scripts/check_floorplan.tcl``: fails on release 1.0 (``supply straps on Metal1 Metal5 TopMetal1 TopMetal2``), passes on the new grid (run top-17); sign-off's grid and IR checks pass on the release layout with each partition at its own power (run release-1.1: 0.861% VDD and 0.919% VSS against 0.96%)
    * - H5
      - No timing includes the metal fill, which was drawn in the GDS only.
      - blocks a requirement
      - A fill stage draws the fill on the routed layout, the database holds it, and the final extraction counts it as grounded metal. The ECO rounds repair on an extraction with fill.
-     - flat timing on the filled extraction (run fill-1: the release 1.0 layouts miss by 0.087 and 0.156 ns; run top-21: met in every mode and corner, +0.065 ns setup and +0.037 ns hold); the ECO rounds' closing reports (run release-1.1: the partition +0.058 ns); pending row ``flat_timing`` until a release layout of the top
+     - flat timing on the filled extraction (run fill-1: the release 1.0 layouts miss by 0.087 and 0.156 ns; run top-21: met in every mode and corner, +0.065 ns setup and +0.037 ns hold; run release-1.1: met in every mode and corner, +0.058 ns setup and +0.026 ns hold); the ECO rounds' closing reports (run release-1.1: the partition +0.058 ns, the top +0.079 ns)
    * - H6
      - The ECO round's fallbacks (every cell free, all decap refilled) ran with a printed line only, driver sizing could touch clock buffers, and the round timed nothing after its changes.
      - risk to the layout
      - The round fails over 500 moved cells or on a refill unless the level allows it, leaves clock nets' buffers alone, and closes with an extraction and a timing report in ``func`` and ``shift`` at both corners that fails on a new violating endpoint.
-     - the ECO rounds of runs partition-8 to top-21 (partition-9: the round failed on a new hold violation, then repaired it after its routing; top-21: load and slew checked on the closing extraction and one driver sized after routing)
+     - the ECO rounds of runs partition-8 to release-1.1 (partition-9: the round failed on a new hold violation, then repaired it after its routing; top-21: load and slew checked on the closing extraction and one driver sized after routing; the first release build: the round stopped on three new violations, as it must; release-1.1: both top rounds end with no new violation)
    * - H7
      - Spares came to 1.59% (top) and 1.86% (partition) of the cell area against about 2%, and the partition's 53% was the sizing, not a measurement.
      - costs a target
      - Spares are sized for the final cell area by each level's growth factor, and the checklist judges 1.8 to 2.2% of the level's own cell area. The partition's utilization is measured at placement by the floorplan check.
-     - the checklist on final layouts: 1.96% in the partition (run release-1.1) and 2.03% at the top (run top-21), every cell within 142.4 um of a group; partition band 54.8% at placement (run partition-8)
+     - the checklist on the release layouts (run release-1.1): 1.96% in the partition and 2.04% at the top, every cell within 142.2 um of a group; partition band 54.8% at placement (run partition-8)
    * - H8
      - ``make handoff`` gave no abstract or timing model of the top, nor the insertion delays from which its port budgets count.
      - blocks the hand-off
      - The top's LEF with antenna data and its Liberty at three corners with the ``clk`` and ``aclk`` insertion delays, checked against its own port timing.
-     - ``scripts/check_views.tcl`` for the top (run views-1: one arc 0.2 ps over; run top-20: the slow corner within 11.3 ps)
+     - ``scripts/check_views.tcl`` for the top (run views-1: one arc 0.2 ps over; run top-20: the slow corner within 11.3 ps; run release-1.1: within 10.8, 8.6 and 6.7 ps at the slow, typical and fast corners, limit 20 ps)
    * - H9
      - The partition's abstract has no antenna data, so the top's antenna check does not see the gates behind partition inputs.
      - costs a checklist item

@@ -524,10 +524,9 @@ figures is an estimate. Note that the macro's fast view is characterized at
 Open items
 ----------
 
-Release 1.0 is signed off at both levels (run release-1, on the flow
-platform's copy of the cell library). On the kit's own Liberty, which sign-off
-now reads, the partition is signed off (run partition-9) and the top is not yet
-closed. The state of each item:
+Release 1.1 is signed off at both levels with ``--release`` on the kit's own
+Liberty (run release-1.1); release 1.0 was signed off on the flow platform's
+copy of the cell library (run release-1). The state of each item:
 
 .. list-table::
    :header-rows: 1
@@ -535,10 +534,16 @@ closed. The state of each item:
    * - Item
      - State
    * - the top's setup on the kit's Liberty
-     - open: the final adder's path to ``sum_i`` (run top-17); with its registers fenced beside the adder the top meets setup with grounded fill and hold after its first ECO round (run top-19), not yet on a final layout
+     - closed: +0.117 ns at sign-off and +0.058 ns in flat timing with grounded fill (run release-1.1)
    * - metal fill in the parasitics
      - in the database and in the final extraction as grounded metal from run partition-8 on; sign-off's own extraction sees no fill, flat timing does
    * - antenna at the partition inputs
      - the partition's abstract carries gate and diffusion areas per pin; the diodes beside partition inputs and the gates that partition outputs drive stay, since without them 144 nets of the release top break the ratio
    * - extra DRC rule decks
-     - run once at each level on the release layouts, one deck at a time (run decks-1): no marker at the partition, 15 partial shapes of the black-boxed partitions at the top, none counted
+     - run by ``make signoff`` at both levels on the release layouts (run release-1.1): 862 rules, no marker at either level; at the top the partitions and SRAM macros are black boxes
+   * - margins close to their bounds
+     - the top's IR drop on VSS 0.919% against its share of 0.96%, TopMetal2 density 65.9% against 70%, setup +0.117 ns and hold +0.029 ns (run release-1.1)
+   * - output ports
+     - the buffer of 80 of the top's 131 outputs and of 48 of the partition's 52 also drives the level's internal loads of that net, up to 988 um away (run top-20), so internal paths see the chip's port load, which a timing model cannot show
+   * - crossing hold buffers
+     - 37 on nets from the partitions, none into them (run release-1.1); they were placed at the tree stage before the first ECO round trimmed the clock delay chains and are not taken out

@@ -1,8 +1,128 @@
 release-1.1: make signoff from an empty build, and the release sign-off of both levels
 ====================================================================================
 
+Release 1.1 was built twice from an empty build folder. The first build
+(commit ``bf866a2``) signed the partition off and stopped in the top's first
+ECO round; its account follows the release build's. The release build
+(commit ``ff99f4f``) signed off both levels, in ``make signoff`` and with
+``--release``.
+
+Release build (commit ``ff99f4f``)
+----------------------------------
+
 How it was run
---------------
+~~~~~~~~~~~~~~
+
+A clone of the repository at ``ff99f4f`` was made beside the development
+checkout, so that its parent folder holds the locked limits, with ``build`` a
+link to an empty folder. ``make signoff`` was started there at 10:21 and the
+clone was not changed while it ran. Make built both levels from synthesis to
+GDS and the hand-off views, ran the partition's sign-off while the top was
+built, then the top's, then the project's own checks (``make own-checks``).
+``signoff run --release`` ran from the same clone on the same build folder,
+for the partition as soon as ``make signoff`` had signed it off, and for the
+top beside ``make signoff``'s run of the top. Times: the partition's stages
+10:21 to 12:26 (its detailed route 62 minutes, most of it one thread's last
+iteration), its sign-off to 12:40, the top's stages to 13:55, the top's
+sign-off to 14:27.
+
+The partition's stages gave the same databases and views as the first build:
+``10_route.odb``, ``bf_part_slow.lib`` and the top's ``7_placed.odb`` and
+``11_eco.odb`` have the same checksums in both builds, and the top's
+``final.odb`` has the same checksum as run top-23's, which ran the ECO rounds
+of this commit by hand on the first build's ``11_eco``. The sign-off record of
+the top (``runs/signoff.csv``) had been renewed from run top-23 before the
+commit.
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` (log lines)::
+
+    signoff run signoff/bf_part.toml -j 6
+    SIGNOFF PASS bf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/bf_top.toml -j 8
+    SIGNOFF PASS bf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``signoff run --release``::
+
+    signoff run signoff/bf_part.toml --release -j 4 --out build/signoff-release/bf_part
+    SIGNOFF PASS bf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/bf_top.toml --release -j 6 --out build/signoff-release/bf_top
+    SIGNOFF PASS bf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ``lock`` and ``record`` checks passed in every run. The release runs left
+out the kit's extra decks, as a release over 10,000 cells does; ``make
+signoff``'s runs ran them at both levels (862 rules each, no marker; the
+partitions and the SRAM macros black boxes at the top).
+
+Figures (signoff 1.6d, ``make signoff``'s runs)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    figure                         bf_part          bf_top
+    setup slack (worst)            +0.305 ns        +0.117 ns (func and bist, slow)
+    hold slack (worst)             +0.034 ns        +0.029 ns (fast)
+    port skew (slow, func)         0.265 ns         clk 0.268 ns, aclk 0.211 ns
+    power at beamforming           64.18 mW         291.10 mW (each partition at its 64.18 mW)
+    IR drop                        0.031% VSS       0.861% VDD, 0.919% VSS (share 0.96%)
+    cells after synthesis          18,419           12,523 (82,374 over all levels)
+    wire length                    1,267,056 um     2,650,262 um
+    coverage (own bench)           99.6% / 98.6%    99.3% / 98.8%
+    mutants (own bench)            86.7% / 85.0%    93.3% / 95.0%
+    antenna, electrical, LVS       clean            clean
+
+The top's setup and hold by mode at the slow, typical and fast corners:
+func +0.117 / +1.455 / +1.640 ns setup, +0.054 / +0.037 / +0.029 ns hold;
+shift +2.207 / +2.941 / +3.359 ns setup, +0.054 / +0.037 / +0.029 ns hold;
+bist as func.
+
+The top's ECO rounds (closing extraction with grounded fill)::
+
+    round 1: removed 3 of 9 delay buffers on clk and 3 of 8 on aclk, worst crossing predicted 0.101 ns
+    after the round (1), func slow setup worst slack 0.072 ns
+    endpoints violating after the round (1) and not before it: 0
+    after the round (2), func slow setup worst slack 0.079 ns
+    after the round (2), func fast hold worst slack 0.029 ns
+    endpoints violating after the round (2) and not before it: 0
+    pins over their load or slew limit after the round (2): 0
+
+Own checks (``make own-checks``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read in ``make signoff``'s log, except the checklist and the timing models,
+which were also run by hand on the same build into a folder of their own while
+``make own-checks`` ran (same scripts, same commands)::
+
+    scan_shift.py --level both      SCAN SHIFT PASS: 4 chains (partition), 20 chains, 2202 cycles (top);
+                                    3 x 1,059 on clk and 837 on aclk at the top
+    reset_x.py --level both         RESET X PASS: 10 and 35 control bits known in all 400 cycles
+    bist_macros.py --fault u_part2 --fault-low 'pixel_sram[1]'
+                                    clean run BIST_FAIL 0x00000000, fault run 0x00020f00: BIST MACROS PASS
+    flat_timing.sh                  every mode and corner met with grounded fill:
+                                    func slow +0.058 / +0.053 ns, func fast +1.640 / +0.026 ns (setup / hold),
+                                    shift slow +2.154 / +0.053, shift fast +3.342 / +0.026, bist as func
+                                    crossing skew slow -0.038 -0.062 -0.015 -0.178 ns,
+                                    fast +0.038 +0.041 +0.068 +0.006 ns (u_part0 to u_part3, bound 0.25)
+    checklist.tcl                   bf_part: spares 1.96%, 138.2 um; decap 71.1%: pass
+                                    bf_top: spares 2.04%, 142.2 um; decap 60.4%; 1.73:1;
+                                    spine TopMetal1 share 0.408: pass
+    check_views.tcl                 bf_part within 1.7 / 3.8 / 3.7 ps (slow / typical / fast, 4400 arcs),
+                                    bf_top within 10.8 / 8.6 / 6.7 ps (5346 arcs, limit 20 ps): pass
+
+Crossing hold buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers met from the partitions' functional pins through buffers,
+inverters and delay cells (the partition's own are not counted), read on the
+final database: none into the partitions and 37 from them (release 1.0: 2
+into and none from; run top-15: 685 in func and 786 in shift; run top-20: 202
+from; run top-21: 183 from).
+
+First build (commit ``bf866a2``), stopped
+-----------------------------------------
+
 
 A clone of the repository at ``bf866a2`` was made beside the development
 checkout, so that its parent folder holds the locked limits, with ``build`` a
@@ -19,8 +139,8 @@ configuration that such a run called for; none of them reached the top.
 the partition, as soon as ``make signoff`` had signed it off. The top did not
 reach its sign-off.
 
-Verdicts
---------
+Verdicts of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` (log lines)::
 
@@ -39,8 +159,8 @@ partition-9 (setup +0.305 ns, hold +0.034 ns, 64.18 mW). Its release run left
 out the kit's extra decks, as a release over 10,000 cells does; ``make
 signoff``'s run of the partition ran them (862 rules, no marker).
 
-The top
--------
+The top in the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's clock plan now starts from the partition's crossing latency read at
 an ideal clock slew, so the tree stage delayed the top's trees by 9 buffers
@@ -83,8 +203,8 @@ this round was not read). Nothing in the round bounds such a detour, and the saf
 the round on a new violating endpoint is what caught it. The top has no
 release layout; the pending row ``top_eco_round`` holds it.
 
-Crossing hold buffers
----------------------
+Crossing hold buffers before the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Hold buffers met from the partitions' functional pins through buffers,
 inverters and delay cells (the partition's own are not counted), read on the
@@ -94,8 +214,8 @@ and 202 from them; top-21, trimmed, 183 from them, since those buffers were
 placed at the tree stage before the trim. The release build's top did not
 reach a final layout.
 
-Not run
--------
+Not run in the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's sign-off, its release run and the project's own checks (scan shift,
 four-state reset, BIST per macro, flat timing, checklist, views, the kit's

@@ -445,7 +445,7 @@ on its own extraction, and hold is the worst over both corners.
      - 0
      - 18,419
      - 1,600.32 x 820.26
-   * - ``release-1.1``
+   * - ``release-1.1`` (first build)
      - bf_top
      - first ECO round, stopped on new violations
      - -4.576 (flow's extraction with grounded fill)
@@ -454,6 +454,16 @@ on its own extraction, and hold is the worst over both corners.
      - 0
      - -
      - 12,531
+     - 3,529.44 x 2,044.98
+   * - ``release-1.1``
+     - bf_top
+     - make signoff and ``--release``, SIGNOFF PASS
+     - +0.117 (flat +0.058)
+     - 0.000
+     - +0.029 (flat +0.026)
+     - 0
+     - 0
+     - 12,523
      - 3,529.44 x 2,044.98
 
 Records:
@@ -543,6 +553,7 @@ Records:
   their box and weak gates buffered at their outputs; both rounds end with no
   violation, sign-off's timing, power and IR checks pass, flat timing and the
   timing models of both levels pass; the top's sign-off record renewed.
-* ``release-1.1``: make signoff from an empty build; the partition signed off
-  with ``--release``, the top stopped in its first ECO round on three nets
-  routed with 5 mm detours.
+* ``release-1.1``: make signoff of commit ``ff99f4f`` from an empty build and
+  ``--release`` at both levels, SIGNOFF PASS, with the own checks; an earlier
+  build of commit ``bf866a2`` signed the partition off and stopped in the
+  top's first ECO round on three nets routed with 5 mm detours.

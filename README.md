@@ -15,43 +15,39 @@ between them, pins on the spine's edge.
 
 ## Targets
 
-Figures name the run that gave them (`runs/runs.rst`). Release 1.0 (run
-release-1) is signed off at both levels on the flow platform's copy of the
-cell library. Sign-off now reads the kit's own Liberty (revision 0.1.4) at
-every corner. The release run of 1.1 (run release-1.1) built both levels from
-an empty build folder: the partition is signed off there with `--release`
-(SIGNOFF PASS, 30 checks), and the top stopped in its first ECO round on three
-new setup violations, so release 1.1 is not made. The top's figures below come
-from development runs of the same flow on the partition-8 views (runs top-20
-and top-21), which reached a final layout.
+Figures name the run that gave them (`runs/runs.rst`). Release 1.1 (run
+release-1.1, commit `ff99f4f`) is signed off at both levels with `--release` on
+the kit's own Liberty (cell library revision 0.1.4) at every corner, built by
+one `make signoff` from an empty build folder. Release 1.0 (run release-1) was
+signed off on the flow platform's older copy of the library.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock, bf_part | 8.333 ns at the slow corner, all modes | setup +0.305 ns, hold +0.034 ns on the kit's Liberty (worst over modes and corners); +0.058 ns of setup with grounded fill in the ECO round's closing report | partition sign-off, release-1.1 |
-| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | development top: sign-off setup +0.377 ns and hold +0.039 ns (the partitions timed by their views); release build: stopped in the first ECO round at -4.576 ns on new endpoints | top-21, release-1.1 |
-| port skew | within 0.5 ns of the port registers' mean | bf_part 0.265 ns, bf_top 0.166 ns | release-1.1, top-20 |
+| core clock, bf_top | 8.333 ns, 16.667 ns on aclk | setup +0.117 ns, hold +0.029 ns on the kit's Liberty (the partitions timed by their views; worst over modes and corners); +0.079 ns of setup with grounded fill in the ECO round's closing report | top sign-off, release-1.1 |
+| port skew | within 0.5 ns of the port registers' mean | bf_part 0.265 ns; bf_top 0.268 ns on clk, 0.211 ns on aclk (slow corner) | release-1.1 |
 | cycles per angle | at most 18,458 | 18,458 | bench run workload, release-1.1 |
 | cells, bf_part | estimate 17,000, ceiling 34,000 | 18,419 after synthesis | synthesis-2, release-1.1 |
-| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,531 after synthesis | release-1.1 (synthesis report) |
+| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,523 after synthesis (82,374 over all levels) | release-1.1 (sign-off's size check) |
 | outline, bf_part | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | release-1.1 (goals) |
-| outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,044.98 um, 7,217,634 um2, 1.73:1 | top-21 (checklist) |
+| outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,044.98 um, 7,217,634 um2, 1.73:1 | release-1.1 (goals) |
 | partition utilization | 53% | band 54.8% at placement (scripts/check_floorplan.tcl) | partition-8 |
 | top utilization | 52% in each region | spine 51.1%, I/O strip 54.8% at placement | release-1 (check_floorplan) |
-| coverage | 90% of lines and branches | bf_part 99.6% and 98.6%, bf_top 99.3% and 98.8% | release-1.1, top-20 |
-| mutants | 85% of all, 70% of control | with both benches bf_part 93.3% and 85.0%, bf_top 93.3% and 100%; the own bench alone, which binds at a release, 86.7% and 85.0%, 93.3% and 95.0% | release-1.1, top-20 |
-| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.031%; bf_top 0.169% with the TopMetal1 feed of the banks at the top's own 34.5 mW (the partitions' power not linked in that run), 0.698% VDD and 0.678% VSS at release-1 with its partitions | release-1.1, top-20, release-1 |
-| power at beamforming | reported | bf_part 64.18 mW; bf_top 34.46 mW of its own, 287.95 mW with its four partitions at release-1 | release-1.1, top-20, release-1 |
-| spare cells | about 2%, within 150 um of every cell | bf_part 1.96%, 138.2 um; bf_top 2.03%, 142.4 um (share of the level's logic and spare cell area) | release-1.1 and top-21 (checklist) |
-| decap | at least half of the free row area | bf_part 71.1%, bf_top 60.7% | release-1.1 and top-21 (checklist) |
-| antenna | no net over the ratio | 0 at both levels | release-1.1, top-21 |
-| electrical | Liberty's slew, capacitance and fanout | clean at both levels (at the top after the diodes moved to their pins; run top-20 failed one net) | release-1.1, top-21 |
-| DRC and LVS after fill | clean | bf_part clean, with the kit's extra decks (862 rules, 0 markers); bf_top LVS clean outside the partitions (top-20), DRC not judged on a top with fill in the database | release-1.1, top-20 |
-| fill density | the kit's rules | every layer inside its range (lowest Metal2 36.2% at the partition, 37.4% at the top at release-1) | release-1.1, release-1 |
-| scan | 20 chains, 4 per partition | 4 x 572 or 573 per partition, 1,057, 1,058 and 1,058 on clk and 837 on aclk at the top; every chain shifts on the final netlists (not run on the 1.1 builds) | release-1 (scan_shift.py) |
-| BIST on the final netlist | every macro passes | all 20 pass on the final netlists; with faults in u_part2 and pixel bank 1 it reads 0x00020f00 and names those five macros (not run on the 1.1 builds) | release-1 (bist_macros.py) |
-| four-state reset | no control output unknown after reset | 10 and 35 control bits known for 400 cycles (not run on the 1.1 builds) | release-1 (reset_x.py) |
-| timing models | agree with each level's own port timing | partition within 4 ps at every corner under the top's derates, earliest and latest outputs, derated check arcs; the top within 11.3 ps at the slow corner on a development top | views-1, top-20 |
-| flat timing | both levels together, every mode and corner, with fill | met with grounded fill on the development top: setup +0.065 ns, hold +0.037 ns; crossing -0.125 to +0.135 ns at slow and +0.014 to +0.094 ns at fast against 0.25 | top-21 |
+| coverage | 90% of lines and branches | bf_part 99.6% and 98.6%, bf_top 99.3% and 98.8% | release-1.1 |
+| mutants | 85% of all, 70% of control | with both benches bf_part 93.3% and 85.0%, bf_top 93.3% and 100%; the own bench alone, which binds at a release, 86.7% and 85.0%, 93.3% and 95.0% | release-1.1 |
+| IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.031%; bf_top 0.861% VDD and 0.919% VSS with each partition at its own 64.18 mW (0.698% and 0.678% at release-1, whose pixel banks were fed from Metal5) | release-1.1, release-1 |
+| power at beamforming | reported | bf_part 64.18 mW; bf_top 291.10 mW, of which its four partitions 4 x 64.18 mW | release-1.1 |
+| spare cells | about 2%, within 150 um of every cell | bf_part 1.96%, 138.2 um; bf_top 2.04%, 142.2 um (share of the level's logic and spare cell area) | release-1.1 (checklist) |
+| decap | at least half of the free row area | bf_part 71.1%, bf_top 60.4% | release-1.1 (checklist) |
+| antenna | no net over the ratio | 0 at both levels | release-1.1 |
+| electrical | Liberty's slew, capacitance and fanout | clean at both levels | release-1.1 |
+| DRC and LVS after fill | clean | clean at both levels, with the kit's extra decks in `make signoff` (862 rules, 0 markers at each level; at the top the partitions and SRAMs are black boxes, signed off in their own runs) | release-1.1 |
+| fill density | the kit's rules | every layer inside its range (lowest Metal2 36.2% at the partition and 37.4% at the top; highest TopMetal2 65.9% at the top against 70%) | release-1.1 |
+| scan | 20 chains, 4 per partition | 4 x 572 or 573 per partition, 3 x 1,059 on clk and 837 on aclk at the top; every chain shifts on the final netlists | release-1.1 (scan_shift.py) |
+| BIST on the final netlist | every macro passes | all 20 pass on the final netlists; with faults in u_part2 and pixel bank 1 it reads 0x00020f00 and names those five macros | release-1.1 (bist_macros.py) |
+| four-state reset | no control output unknown after reset | 10 and 35 control bits known for 400 cycles | release-1.1 (reset_x.py) |
+| timing models | agree with each level's own port timing | partition within 3.8 ps at every corner under the top's derates, earliest and latest outputs, derated check arcs; the top within 10.8 ps (slow), 8.6 ps (typical) and 6.7 ps (fast) against 20 | release-1.1 (check_views.tcl) |
+| flat timing | both levels together, every mode and corner, with fill | met with grounded fill: setup +0.058 ns, hold +0.026 ns; crossing -0.178 to -0.015 ns at slow and +0.006 to +0.068 ns at fast against 0.25 | release-1.1 (flat_timing.sh) |
 
 ## Status
 
@@ -62,19 +58,9 @@ each pixel bank's adder in `bf_compound` takes the first-angle select from a
 register of its own (commit `20be0ad`, run top-16's worst path), with the write
 latency unchanged.
 
-The partition is signed off on the kit's Liberty with `--release` (run
-release-1.1). The top is not: in the release build its first ECO round
-stopped on three endpoints that its own rerouting broke, on nets routed about
-5 mm for a few hundred micrometres (`top_eco_round` in `signoff/pending`).
-The flow now straightens such detours. On the same layout the first round
-then ends with no new violation and one older path at -0.255 ns, and the
-second round stops on 21 new violations of the BIST controller's paths, worst
--1.395 ns (run top-22).
-The same flow on the partition-8 views (runs top-20 and top-21) carried the
-top to a final layout that meets setup and hold at sign-off and in flat
-timing with fill, with the crossing within 0.14 ns. `signoff/pending` also
-holds flat timing and the top's timing models, which have not been read on a
-release layout, and the partition's cell count.
+Both levels are signed off on the kit's Liberty with `--release` (run
+release-1.1). `signoff/pending` holds one row, the partition's cell count
+against its estimate (within its ceiling).
 
 The fill is drawn into the database before the final extraction, which counts
 it as grounded metal; sign-off's own extraction sees no fill, so flat timing is
@@ -84,11 +70,16 @@ delay chains on the extraction until the partitions' registers meet the top's.
 
 ## Release 1.1
 
-Release 1.1 is not made. Its release run (run release-1.1) built commit
-`bf866a2` from an empty build folder. `bf_part` gave SIGNOFF PASS in `make
-signoff` and with `--release` (30 checks each, the lock compared). The top
-stopped in its first ECO round, so neither its sign-off nor the project's own
-checks ran on that build.
+Release 1.1 is commit `ff99f4f`: the RTL, constraints and flow that its
+release run built from an empty build folder (run release-1.1). Its sign-off
+verdicts are SIGNOFF PASS at `bf_part` (30 checks passed) and `bf_top` (31)
+with `--release`, and in `make signoff`, which also ran the kit's extra rule
+decks, on the kit's own Liberty (cell library revision 0.1.4), the lock
+compared. An earlier release build, of commit `bf866a2`, signed the
+partition off and stopped in the top's first ECO round on nets that the
+round's incremental global route had sent on detours of about 5 mm; the round
+now straightens such detours and buffers a weak gate's output (runs top-22
+and top-23).
 
 Changed since release 1.0: sign-off and flat timing read the kit's own Liberty;
 the partitions' clock pins have a root of their own, the top's trees are
