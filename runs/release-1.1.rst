@@ -88,6 +88,15 @@ The top's ECO rounds (closing extraction with grounded fill)::
     endpoints violating after the round (2) and not before it: 0
     pins over their load or slew limit after the round (2): 0
 
+``make signoff`` ended with status 0: both sign-offs and every own check
+passed.
+
+Layout pictures, from ``make images`` on the same build folder after the
+run: ``img/release-1.1_top_routed.png`` (the partitions as outlines, the top's
+cells and its Metal2 to Metal5 routes in the spine and the I/O strip),
+``img/release-1.1_top_congestion.png`` (the top's global-route congestion)
+and ``img/release-1.1_part_routed.png``.
+
 Own checks (``make own-checks``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -49,6 +49,13 @@ signed off on the flow platform's older copy of the library.
 | timing models | agree with each level's own port timing | partition within 3.8 ps at every corner under the top's derates, earliest and latest outputs, derated check arcs; the top within 10.8 ps (slow), 8.6 ps (typical) and 6.7 ps (fast) against 20 | release-1.1 (check_views.tcl) |
 | flat timing | both levels together, every mode and corner, with fill | met with grounded fill: setup +0.058 ns, hold +0.026 ns; crossing -0.178 to -0.015 ns at slow and +0.006 to +0.068 ns at fast against 0.25 | release-1.1 (flat_timing.sh) |
 
+![bf_top routed](runs/img/release-1.1_top_routed.png)
+
+The top at release 1.1 (run release-1.1): the four partitions and the
+sixteen pixel SRAM macros as outlines, the top's cells and Metal2 to Metal5
+routes in the spine between the partitions and in the I/O strip along the
+south edge.
+
 ## Status
 
 `LANES` is 1. The RTL and the pin-order files `flow/bf_part.pins` and
