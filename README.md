@@ -52,7 +52,7 @@ signed off on the flow platform's older copy of the library.
 ![bf_top routed](runs/img/release-1.1_top_routed.png)
 
 The top at release 1.1 (run release-1.1): the four partitions and the
-sixteen pixel SRAM macros as outlines, the top's cells and Metal2 to Metal5
+four pixel SRAM macros as outlines, the top's cells and Metal2 to Metal5
 routes in the spine between the partitions and in the I/O strip along the
 south edge.
 
