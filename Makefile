@@ -305,7 +305,7 @@ kit-macros: $(BUILD)/bf_part/final.gds $(BUILD)/bf_top/final.gds
 
 own-checks:
 	status=0; \
-	for check in scan-shift reset-x bist-macros flat-timing checklist check-views kit-macros; do \
+	for check in check-floorplan scan-shift reset-x bist-macros flat-timing checklist check-views kit-macros; do \
 	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 

@@ -23,9 +23,9 @@ set ring_margin 20.16
 # routed at 0.32 with its logic at 27%, and a 320 um one overflowed at 0.39.
 set spine_vertical_layers {Metal2 Metal4}
 set spine_track_share 0.36
-# placed logic area over the area after synthesis: 1.25 from the top's placement at two lanes left the
-# one-lane spine and strip at 56.1% and 56.7% (run top-13)
-set top_placement_growth 1.36
+# placed logic area over the area after synthesis, as measured at the placement of run release-1.1
+# (spares at 2%); 1.36 gave 22 strip rows, which that placement filled to 55.6%
+set top_placement_growth 1.386
 set top_utilization 0.52
 set io_strip_rows_min 8
 set pixel_halo 10.0
