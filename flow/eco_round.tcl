@@ -461,10 +461,19 @@ foreach mode $eco_round_hold_modes {
 # any. After a round's repairs, repair_design builds its trees from the global routes that the round
 # restored from the guides, and one of those stopped it on a net that no repair had touched (RSZ-0074,
 # "found route to 1 pins, expected 2", in the top's second round with no hold buffer, run top-20).
+# The same stop came again on a placement buffer's two-load net with one hold buffer elsewhere (run
+# top-24), so the repair is then made on placement estimates, which need no route.
+proc repair_nets_after_hold {} {
+  if {![catch {repair_nets} message]} return
+  if {![string match *RSZ-0074* $message]} { error $message }
+  note "repair_design stopped on a global route ($message), repeated on placement estimates"
+  estimate_parasitics -placement
+  repair_nets
+}
 if {[info exists eco_round_nets_after_hold] && $eco_round_nets_after_hold} {
   set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
   note "hold buffers before the slew repair: $hold_buffers"
-  if {$hold_buffers > 0} { repair_nets }
+  if {$hold_buffers > 0} { repair_nets_after_hold }
 }
 
 # Resizer's repair buffers nets on estimated parasitics only, and passes over the extracted ones (it
