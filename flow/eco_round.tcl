@@ -811,7 +811,10 @@ if {$round_diodes} { note "diode nets kept on their last global route: $corridor
 # Detailed routing's last passes work on the guides of the nets at each marker, and merge those that
 # meet into one region. Whole long guides made regions a millimetre long, whose rule checker had not
 # finished after ten minutes on one thread (runs top-15 and top-16), so long guides are cut into
-# pieces of at most 20 gcells first.
+# pieces of at most 20 gcells first. A straightened detour's guides cover its pins' whole box on
+# every layer and between layers, and the uncut ones between layers made one region of 439 by 1,562 um
+# at two markers on test_mode, where the router stopped with std::length_error (run top-24). So every
+# guide, between layers too, is cut both ways.
 proc split_long_guides {gcells} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -820,29 +823,24 @@ proc split_long_guides {gcells} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     foreach guide [$net getGuides] {
-      if {[$guide getViaLayer] ne [$guide getLayer]} continue
       set box [$guide getBox]
       set x0 [$box xMin]
       set y0 [$box yMin]
       set x1 [$box xMax]
       set y1 [$box yMax]
-      set horizontal [expr {$x1 - $x0 > $y1 - $y0}]
-      set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
-      if {$length <= $limit} continue
+      if {$x1 - $x0 <= $limit && $y1 - $y0 <= $limit} continue
       set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
       set to_terminal [$guide isConnectedToTerm]
       set jumper [$guide isJumper]
       odb::dbGuide_destroy $guide
-      for {set start 0} {$start < $length} {incr start $limit} {
-        set end [expr {min($start + $limit, $length)}]
-        if {$horizontal} {
-          set piece [odb::new_Rect [expr {$x0 + $start}] $y0 [expr {$x0 + $end}] $y1]
-        } else {
-          set piece [odb::new_Rect $x0 [expr {$y0 + $start}] $x1 [expr {$y0 + $end}]]
+      for {set left $x0} {$left < $x1} {incr left $limit} {
+        for {set bottom $y0} {$bottom < $y1} {incr bottom $limit} {
+          set piece [odb::new_Rect $left $bottom [expr {min($left + $limit, $x1)}] [expr {min($bottom + $limit, $y1)}]]
+          set copy [odb::dbGuide_create $net $layer $via_layer $piece 0]
+          $copy setIsConnectedToTerm $to_terminal
+          $copy setIsJumper $jumper
         }
-        set copy [odb::dbGuide_create $net $layer $layer $piece 0]
-        $copy setIsConnectedToTerm $to_terminal
-        $copy setIsJumper $jumper
       }
       incr count
     }
