@@ -127,12 +127,12 @@ goals were fixed. These are its findings.
      - The top's logic area was taken from a placement without scan flops, so the outlines it gave would have placed at 61% and 65%.
      - blocks a requirement
      - The area is scaled from the scanned placement at two lanes, about 380,000 um2 at one lane, which needs about 730,000 um2 of rows at 52% whatever the split between spine and strip.
-     - ``scripts/check_floorplan.tcl`` utilization per region on the placed top (runs top-10 and top-13, pass; the scanned placement at one lane grew by 1.36 over synthesis, not the 1.25 of two lanes)
+     - ``scripts/check_floorplan.tcl`` utilization per region on the placed top (runs top-10 and top-13, pass; the scanned placement at one lane grew by 1.36 over synthesis, not the 1.25 of two lanes; run release-1.1, with spares at 2%, grew by 1.386 and failed at the strip; run top-24, sized by 1.386, pass), and ``make own-checks`` runs it on every ``make signoff``
    * - S2
      - An I/O strip of 8 to 16 rows cannot hold the registers at the pixel banks' pins, the tile output and the register file (about 106,000 um2 of flops, 101% of an 8-row strip).
      - blocks placement
      - The strip keeps only what must stand at the banks' pins and the ports, and is sized from what the spine leaves; the register file, BIST controller, sequencer and configuration move into the spine.
-     - strip utilization of the placed top (run top-13: 22 rows at 0.544, pass)
+     - strip utilization of the placed top (run top-13: 22 rows at 0.544, pass; run release-1.1: 22 rows at 0.556, fail; run top-24: 23 rows at 0.547, pass)
    * - S3
      - A spine of 200 to 270 um carries about 440 nets at its busiest cut, 0.38 to 0.52 nets a raw north-south track, against 0.32 for the spine that routed and 0.39 for one that overflowed.
      - blocks routing
@@ -142,12 +142,12 @@ goals were fixed. These are its findings.
      - A 270 um spine over an 8-row strip is 3,511 x 1,988 um, 1.77:1, outside the band of 1.44 to 1.76.
      - costs a target
      - The splits are given with their ratios, and the floorplan stage reports the ratio it builds.
-     - the floorplan report and the checklist's outline (run top-13: 3,529.44 x 2,041.20 um, 1.73, pass; run top-15, with the 4 um clearance above the north partitions: 3,529.44 x 2,044.98 um, 1.73, pass)
+     - the floorplan report and the checklist's outline (run top-13: 3,529.44 x 2,041.20 um, 1.73, pass; run top-15, with the 4 um clearance above the north partitions: 3,529.44 x 2,044.98 um, 1.73, pass; run top-24, 23 strip rows: 3,529.44 x 2,048.76 um, 1.72, pass)
    * - S5
      - The outline ceilings did not nest: a partition three rows taller moves the partition rows' pitch from 870 to 900 um and adds about 146,000 um2 of die, over the top's first ceiling.
      - costs a target
      - The partition's ceiling is 1,335,000 um2 (four more rows) and the top's 7,250,000 um2, which covers one pitch step.
-     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,678 um2, run partition-6; top 7,204,293 um2, run top-13, and 7,217,634 um2, runs top-15 and release-1, all pass)
+     - the ``die_area_um2`` goals in both levels' sign-off runs (partition 1,312,678 um2, run partition-6; top 7,204,293 um2, run top-13, 7,217,634 um2, runs top-15 to release-1.1, and 7,230,975 um2, run top-24, all pass)
 
 Changed top floorplan
 ---------------------
@@ -233,7 +233,7 @@ no run of its own. Ten findings followed.
      - Spares came to 1.59% (top) and 1.86% (partition) of the cell area against about 2%, and the partition's 53% was the sizing, not a measurement.
      - costs a target
      - Spares are sized for the final cell area by each level's growth factor, and the checklist judges 1.8 to 2.2% of the level's own cell area. The partition's utilization is measured at placement by the floorplan check.
-     - the checklist on the release layouts (run release-1.1): 1.96% in the partition and 2.04% at the top, every cell within 142.2 um of a group; partition band 54.8% at placement (run partition-8)
+     - the checklist on the release layouts (run release-1.1): 1.96% in the partition and 2.04% at the top, every cell within 142.2 um of a group; partition band 54.8% at placement (runs partition-8 and release-1.1)
    * - H8
      - ``make handoff`` gave no abstract or timing model of the top, nor the insertion delays from which its port budgets count.
      - blocks the hand-off

@@ -134,8 +134,11 @@ reset.
 Outline
 -------
 
-The block is 3,529.44 x 2,044.98 um (7.218 mm2, 1.73:1), with its long edge
-south. Each partition is 1,600.32 x 820.26 um (run release-1).
+The block is 3,529.44 x 2,044.98 um (7.218 mm2, 1.73:1) at release 1.1, with
+its long edge south. Each partition is 1,600.32 x 820.26 um (run release-1).
+The next release is one row of 3.78 um taller, 3,529.44 x 2,048.76 um (7.231
+mm2, 1.72:1, run top-24). Its signal pins and south supply taps stay where they
+are, and the north supply taps move up with the north edge.
 
 Pins
 ----
@@ -547,3 +550,5 @@ copy of the cell library (run release-1). The state of each item:
      - the buffer of 80 of the top's 131 outputs and of 48 of the partition's 52 also drives the level's internal loads of that net, up to 988 um away (run top-20), so internal paths see the chip's port load, which a timing model cannot show
    * - crossing hold buffers
      - 37 on nets from the partitions, none into them (run release-1.1); they were placed at the tree stage before the first ECO round trimmed the clock delay chains and are not taken out
+   * - the top's I/O strip utilization
+     - 55.6% at placement in release 1.1 against 52% with 3 points either side (spine 51.2%), found by the floorplan check after the release; the floorplan now gives the strip 23 rows, and that top (run top-24, 3,529.44 x 2,048.76 um) places it at 54.7% and is signed off outside a release build

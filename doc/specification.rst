@@ -411,9 +411,11 @@ At 0.36 nets a raw track, between the 0.32 of a 400 um spine that routed and
 the 0.39 of a 320 um spine that overflowed (runs top-3 and top-2), and with a
 4 um keep-out each side, the spine is 288.48 um wide. The strip's height
 follows from what is left: the placed logic (the area after synthesis times
-1.36, the growth that scan, port buffers and repair gave the top at L = 1)
-needs its rows at 52%, the spine provides most of them, and the strip gets the
-rest across the whole width, 22 rows. The floorplan stage computes both from
+1.386, the growth that scan, spares, port buffers and repair gave the top's
+placement in run release-1.1) needs its rows at 52%, the spine provides most
+of them, and the strip gets the rest across the whole width, 23 rows. The
+placer keeps the strip's logic at the pixel banks' pins and the ports, so the
+strip places denser than the spine (54.7% and 50.4%, run top-24). The floorplan stage computes both from
 the netlist and the partition's abstract and reports them.
 
 A partition is 1,600.32 x 820.26 um. Banks 0 and 1 sit along its north edge in
@@ -478,8 +480,8 @@ Sizes and margins
      - 421 nets at the busiest cut over 0.36 of 4.17 raw tracks a micron, and two keep-outs of 4 um
      - 288.48 um
    * - I/O strip
-     - placed logic (area after synthesis times 1.36) at 52%, less the spine's rows, over the core's width
-     - 22 rows (83.16 um)
+     - placed logic (area after synthesis times 1.386) at 52%, less the spine's rows, over the core's width
+     - 23 rows (86.94 um)
    * - partition row pitch
      - partition height and a 40 um gap, rounded up to the 30 um TopMetal2 pitch
      - 870 um, gap 49.74 um
@@ -488,7 +490,7 @@ Sizes and margins
      - 3,529.44 um
    * - die height
      - I/O strip, pixel band, two partition rows and the row gap, at least 4 um above the north partitions for the last TopMetal2 strap, two edge margins of 22.68 um
-     - 2,044.98 um, 7.218 mm2, aspect ratio 1.73 (floorplan stage; run top-13 had 2,041.20 um without the clearance)
+     - 2,048.76 um, 7.231 mm2, aspect ratio 1.72 (floorplan stage, run top-24; 2,044.98 um with the 22 strip rows of release 1.1, and 2,041.20 um in run top-13 without the clearance)
 
 Test
 ----

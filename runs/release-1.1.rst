@@ -120,6 +120,31 @@ which were also run by hand on the same build into a folder of their own while
     check_views.tcl                 bf_part within 1.7 / 3.8 / 3.7 ps (slow / typical / fast, 4400 arcs),
                                     bf_top within 10.8 / 8.6 / 6.7 ps (5346 arcs, limit 20 ps): pass
 
+Floorplan check after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff``'s own checks did not include the floorplan check
+(``scripts/check_floorplan.tcl``), which CI runs on the partition's placement
+only. It was run afterwards on the release build's ``7_placed.odb`` of both
+levels, with the commands of ``make check-floorplan``::
+
+    bf_part: pass band utilization 0.548, target 0.53
+             floorplan of bf_part matches its settings
+    bf_top:  FAIL strip utilization 0.556, target 0.52
+             pass spine utilization 0.512, target 0.52
+             Error: check_floorplan.tcl, 277 1 floorplan checks failed
+
+Every other item passed at both levels (macro orientations and keep-outs,
+routing and supply layers, pin edge and order, fences, scan chains). The
+check allows 0.03 either side of the target, so release 1.1's I/O strip is
+0.006 over. The floorplan sized the strip from a placed-area growth of 1.36
+over synthesis, measured before the spares were sized for 2% of the final
+area; the release build's placement grew by 1.386, which gave the strip 22
+rows where 23 were needed. Release 1.1 is therefore not within the
+specification's utilization target at the top's strip, and the figure stands
+as a known miss of the release. ``make own-checks`` now runs the floorplan
+check first (commit ``d52dce4``).
+
 Crossing hold buffers
 ~~~~~~~~~~~~~~~~~~~~~
 

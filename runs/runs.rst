@@ -465,6 +465,16 @@ on its own extraction, and hold is the worst over both corners.
      - 0
      - 12,523
      - 3,529.44 x 2,044.98
+   * - ``top-24``
+     - bf_top
+     - 23 strip rows, whole sign-off: every check but the record passed; record renewed
+     - +0.379 (flat +0.058)
+     - 0.000
+     - +0.032 (flat +0.040)
+     - 0
+     - 0
+     - 12,523
+     - 3,529.44 x 2,048.76
 
 Records:
 
@@ -557,3 +567,8 @@ Records:
   ``--release`` at both levels, SIGNOFF PASS, with the own checks; an earlier
   build of commit ``bf866a2`` signed the partition off and stopped in the
   top's first ECO round on three nets routed with 5 mm detours.
+* ``top-24``: the top with a 23-row I/O strip after release 1.1's strip placed
+  at 55.6%; the second ECO round's two stops (RSZ-0074 in the repair after
+  hold, the router's std::length_error on a straightened net's uncut guides
+  between layers) fixed; whole sign-off passes but for the record, which was
+  renewed; own checks pass.

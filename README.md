@@ -30,9 +30,9 @@ signed off on the flow platform's older copy of the library.
 | cells, bf_part | estimate 17,000, ceiling 34,000 | 18,419 after synthesis | synthesis-2, release-1.1 |
 | cells, bf_top | estimate 13,000, ceiling 26,000 | 12,523 after synthesis (82,374 over all levels) | release-1.1 (sign-off's size check) |
 | outline, bf_part | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | release-1.1 (goals) |
-| outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,044.98 um, 7,217,634 um2, 1.73:1 | release-1.1 (goals) |
-| partition utilization | 53% | band 54.8% at placement (scripts/check_floorplan.tcl) | partition-8 |
-| top utilization | 52% in each region | spine 51.1%, I/O strip 54.8% at placement | release-1 (check_floorplan) |
+| outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,044.98 um, 7,217,634 um2, 1.73:1; with 23 strip rows 3,529.44 x 2,048.76 um, 7,230,975 um2, 1.72:1 | release-1.1 and top-24 (goals) |
+| partition utilization | 53% | band 54.8% at placement (scripts/check_floorplan.tcl) | release-1.1 (check_floorplan) |
+| top utilization | 52% in each region, within 3 points | release 1.1: spine 51.2%, I/O strip 55.6% at placement, over by 0.6 points (22 strip rows); with 23 rows: spine 50.4%, strip 54.7% | release-1.1 and top-24 (check_floorplan) |
 | coverage | 90% of lines and branches | bf_part 99.6% and 98.6%, bf_top 99.3% and 98.8% | release-1.1 |
 | mutants | 85% of all, 70% of control | with both benches bf_part 93.3% and 85.0%, bf_top 93.3% and 100%; the own bench alone, which binds at a release, 86.7% and 85.0%, 93.3% and 95.0% | release-1.1 |
 | IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.031%; bf_top 0.861% VDD and 0.919% VSS with each partition at its own 64.18 mW (0.698% and 0.678% at release-1, whose pixel banks were fed from Metal5) | release-1.1, release-1 |
@@ -66,8 +66,16 @@ register of its own (commit `20be0ad`, run top-16's worst path), with the write
 latency unchanged.
 
 Both levels are signed off on the kit's Liberty with `--release` (run
-release-1.1). `signoff/pending` holds one row, the partition's cell count
-against its estimate (within its ceiling).
+release-1.1). The floorplan check, which `make signoff` did not run then, found
+release 1.1's I/O strip placed at 55.6% against 52% with 3 points either side.
+The current commit gives the strip 23 rows and fixes two stops of the top's
+second ECO round. Its top was built from synthesis on release 1.1's partition
+in run top-24: every sign-off check passed except the record, which held
+release 1.1's top and was renewed from it (setup +0.379 ns, hold +0.032 ns,
+IR 0.894%, 292.92 mW), and every own check passed, the floorplan check
+included. No release has been built from that commit, so release 1.1 stays
+the signed-off release. `signoff/pending` holds one row, the partition's cell
+count against its estimate (within its ceiling).
 
 The fill is drawn into the database before the final extraction, which counts
 it as grounded metal; sign-off's own extraction sees no fill, so flat timing is
@@ -86,7 +94,9 @@ compared. An earlier release build, of commit `bf866a2`, signed the
 partition off and stopped in the top's first ECO round on nets that the
 round's incremental global route had sent on detours of about 5 mm; the round
 now straightens such detours and buffers a weak gate's output (runs top-22
-and top-23).
+and top-23). Release 1.1's top misses the top's utilization target in its
+I/O strip (55.6%, spine 51.2%), read by the floorplan check after the release
+(run release-1.1, section on the floorplan check).
 
 Changed since release 1.0: sign-off and flat timing read the kit's own Liberty;
 the partitions' clock pins have a root of their own, the top's trees are
