@@ -81,8 +81,9 @@ by 20 gcells, between layers too (commit ``2b7ce00``), the pass ended::
     [INFO DRT-0199]   Number of violations = 0.
 
 In release 1.1's second round the same kind of box on ``test_mode`` met no
-marker. Long guides that global routing writes lie on one layer, so the
-partition's rounds and the top's first round are not changed by the cut.
+marker. The cut runs only in the top's second round, the one that places
+diodes, and global routing's own guides between layers cover one gcell, so
+only straightened boxes are cut differently from before.
 
 The second round then::
 
@@ -180,6 +181,8 @@ Pictures: ``img/top-24_routed.png`` and ``img/top-24_congestion.png``.
 What this run is not: a release build. The partition was copied from release
 1.1's build, the top's second round was run three times on the same first
 round, and the stage keys of the ECO rounds were refreshed by hand after the
-round's script changed (its change leaves the partition's rounds and the top's
-first round as they were). A ``make signoff`` of the current commit from an
+round's script changed. The partition's rounds run neither change (they have
+no diode pass and no repair after hold), and the top's first round, run before
+the change, made its repair after hold without the stop, so the new script
+gives the same result there. A ``make signoff`` of the current commit from an
 empty build folder has not been run.
