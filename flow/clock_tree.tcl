@@ -11,6 +11,11 @@ set_dont_use $dont_use_cells
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# The spare flops are kept from repair, but their clock pins must move to the tree as sinks. They are
+# let go for this stage and kept again before it is saved.
+set spare_flops [lmap inst [$block getInsts] { expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]} }]
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
+
 proc centre {iterms} {
   set x 0
   set y 0
@@ -662,4 +667,6 @@ foreach mode $hold_modes {
   report {report_worst_slack -min -digits 3}
 }
 
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
+note "[llength $spare_flops] spare flops on the tree"
 save_checkpoint 8_cts

@@ -26,7 +26,26 @@ proc buffer_ports_alone {buffer clock_ports} {
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell $buffer {*}$where -location [list $x $y] -buffer_name port_buffer_$count \
       -net_name port_net_$count
+    if {[$bterm getIoType] eq "OUTPUT"} { move_internal_loads $bterm }
     incr count
   }
   return $count
+}
+
+# An output port's buffer drives the port alone: the internal loads that insert_buffer moved behind
+# it (scan inputs, the output register's hold loop) go back to the buffer's input, so that the port's
+# budget and the timing models describe the pin alone.
+proc move_internal_loads {bterm} {
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "port [$bterm getName]: no driver after buffering" }
+  set input [[$driver findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
 }

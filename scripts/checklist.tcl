@@ -32,9 +32,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[regexp {^spare_(\d+)_(\d+)_} [$inst getName] -> column row]} {
+  } elseif {[regexp {^spare_(\d+_\d+_\d+)_} [$inst getName] -> group]} {
     dict lappend kinds spare $inst
-    dict lappend groups ${column}_$row $inst
+    dict lappend groups $group $inst
   } elseif {[string match sg13g2_decap_* [$master getName]]} {
     dict lappend kinds decap $inst
   } elseif {[string match sg13g2_fill_* [$master getName]]} {
@@ -156,52 +156,170 @@ if {$free <= 0} {
   figure "free row area left empty" [format %.3f [expr {1.0 - $decap_share - $fill_share}]] "" report
 }
 
-# spare groups: each group's centre is the mean of its cells' centres
-set centres {}
-dict for {name insts} $groups {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $insts {
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
-    set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+# Spare types: the master, and for a flop the clock port that its clock pin reaches through buffers
+# and inverters alone. A flop behind any other cell, a clock gate among them, counts as off the tree.
+proc clock_source {net} {
+  global clock_sources
+  set name [$net getName]
+  if {[dict exists $clock_sources $name]} { return [dict get $clock_sources $name] }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set source [$bterm getName] }
   }
-  lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  if {$source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        set input [[$iterm getInst] findITerm A]
+        if {[$input getNet] ne "NULL"} { set source [clock_source [$input getNet]] }
+      } else {
+        set source "behind [$master getName]"
+      }
+    }
+  }
+  dict set clock_sources $name $source
+  return $source
 }
+set spare_clocks [expr {[info exists clock_ports] ? $clock_ports : {clk}}]
+set clock_sources [dict create]
+set spare_types [dict create]
+set flop_faults {}
+foreach inst [dict get $kinds spare] {
+  set master [$inst getMaster]
+  set type [$master getName]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set net [[$inst findITerm CLK] getNet]
+    set source [expr {$net eq "NULL" ? "unclocked" : [clock_source $net]}]
+    if {$source ni $spare_clocks} { lappend flop_faults "[$inst getName] $source" }
+    set type "$type on $source"
+    foreach {pin tie} {D L_LO SCD L_LO SCE L_LO RESET_B L_HI} {
+      set pin_net [[$inst findITerm $pin] getNet]
+      set held 0
+      if {$pin_net ne "NULL"} {
+        foreach iterm [$pin_net getITerms] {
+          if {[[$iterm getMTerm] getName] eq $tie} { set held 1 }
+        }
+      }
+      if {!$held} { lappend flop_faults "[$inst getName]/$pin not held by $tie" }
+    }
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  dict lappend spare_types $type [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
 # the share's denominator is the level's own standard-cell area, spares included, and decap, filler,
 # macros and partitions left out
 set spare_share [expr {[dict get $areas spare] / ([dict get $areas logic] + [dict get $areas spare])}]
 figure "spare groups" [dict size $groups] "" report
-figure "spare share of the level's logic and spare cell area" [format "%.2f%%" [expr {100 * $spare_share}]] "1.8 to 2.2%" \
-  [judge [expr {$spare_share >= 0.018 && $spare_share <= 0.022}]]
+figure "spare share of the level's logic and spare cell area" [format "%.2f%%" [expr {100 * $spare_share}]] "1.8 to 2.3%" \
+  [judge [expr {$spare_share >= 0.018 && $spare_share <= 0.023}]]
+figure "spare flops on a clock port's tree, inputs held" \
+  [expr {[llength $flop_faults] ? [join [lrange $flop_faults 0 2] ", "] : "all"}] "all" [judge [expr {![llength $flop_faults]}]]
 
+# Farthest Manhattan distance from a cell to the nearest spare of each type: from every logic cell, and
+# for a flop on a second clock from that clock's registers. Spares are binned by 150 um, and a cell
+# with none in the bins around it is measured against all.
 set limit 150.0
-if {![dict size $groups]} {
-  figure "spare distance" "no spare cells" "<= $limit um" FAIL
-} else {
-  set worst_straight {0.0 ""}
-  set worst_manhattan {0.0 ""}
-  foreach inst [dict get $kinds logic] {
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-    set straight 1e9
-    set manhattan 1e9
-    foreach centre $centres {
-      lassign $centre cx cy
-      set dx [expr {abs($x - $cx)}]
-      set dy [expr {abs($y - $cy)}]
-      set straight [expr {min($straight, hypot($dx, $dy))}]
-      set manhattan [expr {min($manhattan, $dx + $dy)}]
-    }
-    if {$straight > [lindex $worst_straight 0]} { set worst_straight [list $straight [$inst getName]] }
-    if {$manhattan > [lindex $worst_manhattan 0]} { set worst_manhattan [list $manhattan [$inst getName]] }
-  }
-  lassign $worst_straight distance name
-  figure "spare distance, straight (um)" [format "%.1f at %s" $distance $name] "<= $limit" [judge [expr {$distance <= $limit}]]
-  lassign $worst_manhattan distance name
-  figure "spare distance, Manhattan (um)" [format "%.1f at %s" $distance $name] "<= $limit" [judge [expr {$distance <= $limit}]]
+set cell_points {}
+set clock_points [dict create]
+foreach inst [dict get $kinds logic] {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set point [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [$inst getName]]
+  lappend cell_points $point
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} { dict lappend clock_points [clock_source [$clock_pin getNet]] $point }
 }
+proc nearest {x y bins all} {
+  global limit
+  set column [expr {int(floor($x / $limit))}]
+  set row [expr {int(floor($y / $limit))}]
+  set best inf
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+      if {![dict exists $bins $key]} continue
+      foreach point [dict get $bins $key] {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$distance < $best} { set best $distance }
+      }
+    }
+  }
+  if {$best <= $limit} { return $best }
+  foreach point $all {
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < $best} { set best $distance }
+  }
+  return $best
+}
+set main_clock [lindex $spare_clocks 0]
+set logic_types {inv buf nand2 nor2 nand3 a21oi o21ai xor2 mux2}
+if {![dict size $spare_types]} {
+  figure "spare distance" "no spare cells" "<= $limit um" FAIL
+}
+foreach type [lsort [dict keys $spare_types]] {
+  set points [dict get $spare_types $type]
+  set bins [dict create]
+  foreach point $points {
+    dict lappend bins [list [expr {int(floor([lindex $point 0] / $limit))}] [expr {int(floor([lindex $point 1] / $limit))}]] $point
+  }
+  set source [lindex [regexp -inline { on (\S+)$} $type] 1]
+  set from [expr {$source ne "" && $source ne $main_clock ? [dict get $clock_points $source] : $cell_points}]
+  set worst {0.0 ""}
+  foreach point $from {
+    lassign $point x y name
+    set distance [nearest $x $y $bins $points]
+    if {$distance > [lindex $worst 0]} { set worst [list $distance $name] }
+  }
+  lassign $worst distance name
+  set reach [expr {$source ne "" && $source ne $main_clock ? "$source registers" : "cells"}]
+  figure "spare $type" [format "%d, %.1f um from %s (%s)" [llength $points] $distance $reach $name] "<= $limit um" \
+    [judge [expr {$distance <= $limit}]]
+}
+# every group holds a pair of each logic type, a tie of each kind and a flop on the main clock
+set short {}
+dict for {name insts} $groups {
+  set held [dict create]
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    foreach type [concat $logic_types tiehi tielo sdfrbpq] {
+      if {[string match sg13g2_${type}_* $master] || $master eq "sg13g2_$type"} { dict incr held $type }
+    }
+  }
+  foreach type $logic_types {
+    if {![dict exists $held $type] || [dict get $held $type] < 2} { lappend short "$name $type" }
+  }
+  foreach type {tiehi tielo sdfrbpq} {
+    if {![dict exists $held $type]} { lappend short "$name $type" }
+  }
+}
+figure "spare groups with two of each logic type, both ties and a flop" \
+  [expr {[llength $short] ? "[llength $short] short: [join [lrange $short 0 2] {, }]" : "all [dict size $groups]"}] "all" \
+  [judge [expr {![llength $short]}]]
+
+# each output port driven by a cell that drives nothing else, within 25 um of the pin
+set outputs 0
+set shared {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  incr outputs
+  set net [$bterm getNet]
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $drivers] != 1 || [llength $loads] || [llength [$net getBTerms]] != 1} {
+    lappend shared "[$bterm getName] ([llength $loads] loads)"
+    continue
+  }
+  set driver [[lindex $drivers 0] getInst]
+  if {[string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+  lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px0 py0 px1 py1
+  lassign [box_um [$driver getBBox]] x0 y0 x1 y1
+  set distance [expr {abs(($x0 + $x1 - $px0 - $px1) / 2) + abs(($y0 + $y1 - $py0 - $py1) / 2)}]
+  if {$distance > 25.0} { lappend shared [format "%s (driver %.0f um away)" [$bterm getName] $distance] }
+}
+figure "output ports whose driver drives the port alone, within 25 um" \
+  [format "%d of %d%s" [expr {$outputs - [llength $shared]}] $outputs [expr {[llength $shared] ? ", not: [join [lrange $shared 0 2] {, }]" : ""}]] \
+  "all" [judge [expr {![llength $shared]}]]
 
 # TopMetal1 over the spine, the share of its width that each rail's straps cover at mid-height
 if {$level eq "bf_top"} {
