@@ -305,6 +305,7 @@ foreach point $points clocks $group_clocks_list {
   foreach inst $members {
     lassign [$inst getLocation] inst_x inst_y
     $inst setOrient [dict get $row_orients $inst_y]
+    $inst setLocation $inst_x $inst_y
     $inst setPlacementStatus FIRM
     if {$group ne ""} { $group addInst $inst }
   }
