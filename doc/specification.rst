@@ -597,18 +597,68 @@ where alone it reads -0.279 ns).
 Spare cells, decap and filler
 -----------------------------
 
-Spare-cell groups sit at the centres of a grid of at most 140 um each way over
-every placement area, so that a group lies within 99 um in a straight line and
-140 um in Manhattan distance of every cell. A group whose grid point falls in a
-fence joins the fence, so that legalisation keeps it there. A group holds a tie cell and about
-2% of the final cell area divided over the groups, in inverters, buffers, NAND,
-NOR, AOI, OAI, XOR and multiplexer cells, with their inputs tied low. The
-groups are placed before the tree and the repairs, which add to the cell area
-by a factor of 1.26 at the top and 1.08 in the partition (runs top-16 and
-partition-6, where spares sized on the placed area came to 1.59% and 1.86%),
-so the groups are sized for the placed area times that factor. The share is
-measured over the level's own standard cells, spares included and decap,
-filler, macros and partitions left out. Decap
+Spare-cell groups hold what a change made in metal alone needs near the logic
+it changes. Each group holds the following cells, with every input held
+inactive by the group's own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count in a group
+     - Inputs
+   * - sg13g2_sdfrbpq_1 on ``clk``
+     - 1
+     - D, SCD and SCE low, RESET_B high, CLK on the tree
+   * - sg13g2_sdfrbpq_1 on ``aclk`` (top)
+     - 1 where ``aclk`` registers lie within reach
+     - as above
+   * - sg13g2_tiehi, sg13g2_tielo
+     - 1 each
+     - none
+   * - sg13g2_inv_1, sg13g2_buf_1, sg13g2_nand2_1, sg13g2_nor2_1,
+       sg13g2_nand3_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_xor2_1,
+       sg13g2_mux2_1
+     - 2 each
+     - low
+   * - sg13g2_a22oi_1, sg13g2_xnor2_1, then larger inverters and buffers
+     - 2 each, added to every group while the share allows
+     - low
+
+The spare flops are of the design's own scan type. Their clock pins are joined
+to the clock port's net before the tree is built, so the tree takes them as
+sinks and a later change rewires only data, reset and output, leaving the tree
+as it was signed off. No spare flop is behind a clock gate. A spare flop stays
+off the scan chains, and a change that uses one lists it as an unscanned flop.
+Skew and insertion delay count the spare flops with the other sinks. At the
+top, ``aclk`` flops go to the fewest groups that bring every ``aclk`` register
+within reach of one.
+
+The groups stand on a staggered lattice over each placement area, its lines
+along the area's long side and alternate lines shifted by half a pitch. Each
+area's lattice is drawn for a reach that shrinks until a scan of the area at a
+5 um step finds every point within 147 um (Manhattan) of a group's centre,
+with the group's centre held clear of the area's edges. A group is laid out as
+drawn in four rows about its centre, singles in the middle and the two copies
+of each type point-symmetric about the centre, so that the nearer copy is no
+farther from a cell outside the group than the centre is. The layout is legal
+as drawn and is kept firm, so the logic placed there moves. A group whose
+centre falls in a fence joins the fence.
+
+The checklist reports, for each spare type, its count and the farthest
+Manhattan distance from any logic cell to the nearest spare of that type (for
+``aclk`` flops, from the ``aclk`` registers), and fails above 150 um. It also
+checks that each spare flop's clock reaches a clock port through buffers and
+inverters alone and that its data, scan and reset inputs are held. The spare
+share is measured over the level's own standard cells, spares included and
+decap, filler, macros and partitions left out. The contents above cost about
+252 um2 a group, 316 um2 with an ``aclk`` flop, so the number of groups that
+the reach asks for sets a floor on the share. The top's two thin areas (the I/O
+strip, 87 um tall, and the spine, 280 um wide) need 39 groups, which puts the
+top near 2.2%, and the checklist accepts 1.8 to 2.3%. The groups are placed
+before the tree and the repairs, which add to the cell area by a factor of
+1.26 at the top and 1.08 in the partition, so the extra pairs are sized for
+the placed area times that factor. Decap
 (sg13g2_decap_8 and sg13g2_decap_4) fills every row gap before detailed
 routing, less a few sites at the end of each gap that are kept for antenna
 diodes and repair buffers: three in the partition and four at the top. With 30
@@ -622,7 +672,13 @@ Ports and repair
 Every signal port has a buffer of its own beside its pin (sg13g2_buf_4, placed
 before global routing) unless a buffer or delay cell alone already meets it. At
 the top that cell must also stand within 25 um of the pin, or the port gets a
-buffer at its pin ahead of it. The clock ports are left to their trees. At the top, chains of five or more buffers
+buffer at its pin ahead of it. An output port's buffer drives the port alone.
+Inserted on the port's net, the buffer would also take the register's other
+loads (scan inputs and the output register's hold loop, up to 988 um away at
+``pix_data[35]``, run top-20), so those go back to the buffer's input and the
+port budgets and timing models describe the pin. The checklist fails an output
+port whose driver has another load or stands more than 25 um from the pin.
+The clock ports are left to their trees. At the top, chains of five or more buffers
 that setup repair strung along one net are taken out before global routing.
 After routing, the partition is repaired on parasitics extracted from its
 layout (slew, capacitance, setup and hold) and routed again in full. A second

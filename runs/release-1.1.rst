@@ -67,7 +67,7 @@ Figures (signoff 1.6d, ``make signoff``'s runs)
     port skew (slow, func)         0.265 ns         clk 0.268 ns, aclk 0.211 ns
     power at beamforming           64.18 mW         291.10 mW (each partition at its 64.18 mW)
     IR drop                        0.031% VSS       0.861% VDD, 0.919% VSS (share 0.96%)
-    cells after synthesis          18,419           12,523 (82,374 over all levels)
+    cells after synthesis          18,419           12,523 (logic cells over all levels 82,374 = 4 x 17,632 + 11,846)
     wire length                    1,267,056 um     2,650,262 um
     coverage (own bench)           99.6% / 98.6%    99.3% / 98.8%
     mutants (own bench)            86.7% / 85.0%    93.3% / 95.0%

@@ -453,7 +453,7 @@ on its own extraction, and hold is the worst over both corners.
      - +0.030
      - 0
      - -
-     - 12,531
+     - 12,523
      - 3,529.44 x 2,044.98
    * - ``release-1.1``
      - bf_top

@@ -28,7 +28,7 @@ signed off on the flow platform's older copy of the library.
 | port skew | within 0.5 ns of the port registers' mean | bf_part 0.265 ns; bf_top 0.268 ns on clk, 0.211 ns on aclk (slow corner) | release-1.1 |
 | cycles per angle | at most 18,458 | 18,458 | bench run workload, release-1.1 |
 | cells, bf_part | estimate 17,000, ceiling 34,000 | 18,419 after synthesis | synthesis-2, release-1.1 |
-| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,523 after synthesis (82,374 over all levels) | release-1.1 (sign-off's size check) |
+| cells, bf_top | estimate 13,000, ceiling 26,000 | 12,523 after synthesis; 82,374 logic cells over all levels (4 x 17,632 + 11,846: cells after synthesis less buffers and ties, as sign-off counts them) | release-1.1 (sign-off's size check) |
 | outline, bf_part | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | release-1.1 (goals) |
 | outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,044.98 um, 7,217,634 um2, 1.73:1; with 23 strip rows 3,529.44 x 2,048.76 um, 7,230,975 um2, 1.72:1 | release-1.1 and top-24 (goals) |
 | partition utilization | 53% | band 54.8% at placement (scripts/check_floorplan.tcl) | release-1.1 (check_floorplan) |
