@@ -212,7 +212,7 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and collects each
 level's set in ``build/handoff/LEVEL/``, named after the level (``bf_top.gds``,
-``bf_top_slow.spef``, ``bf_top.func.sdc`` and so on) with a ``SHA256SUMS``
+``bf_top_slow.spef``, ``bf_top.func.slow.sdc`` and so on) with a ``SHA256SUMS``
 list. The table gives the files as the flow writes them in ``build/LEVEL/``.
 
 .. list-table::
@@ -242,9 +242,9 @@ list. The table gives the files as the flow writes them in ``build/LEVEL/``.
    * - clock insertion delays
      - ``LEVEL_slow.latency``, ``LEVEL_typical.latency``, ``LEVEL_fast.latency``
      - ``flow/abstract.tcl``, beside each timing model
-   * - constraints
-     - ``sdc/bf_top.func.sdc``, ``sdc/bf_top.shift.sdc``, ``sdc/bf_top.bist.sdc``
-     - by hand
+   * - constraints, each mode and corner
+     - ``LEVEL.MODE.CORNER.sdc``, written straight into ``build/handoff/LEVEL/``
+     - ``scripts/handoff_timing.tcl`` from ``sdc/LEVEL.MODE.sdc``, which are written by hand
    * - pin order
      - ``flow/bf_top.pins``, ``flow/bf_part.pins``
      - by hand, frozen with the RTL
@@ -261,6 +261,132 @@ sign-off, written from the partition's routed and extracted layout. Views from
 the partition's clock-tree stage gave the top's tree a latency that the routed
 partition does not have, and the partition sums then missed hold at the row
 adders by up to 0.7 ns (run top-3).
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC counts the port delays from one register of the level, the one
+whose clock arrives nearest the mean arrival at the level's registers (see
+Pins). The committed files find that register with the sign-off tool's clock
+arrival procedures (``at_mean_arrival``), which a chip's timing session does
+not have. The hand-off therefore has one file for each mode and corner,
+``LEVEL.MODE.CORNER.sdc``, in which the register is named. It is the mode's SDC
+with the procedures' ``source`` taken out and each reference written as
+``-clock clk -reference_pin [get_pins {REGISTER/CLK}]``. The top's files also
+fix the divider offset of ``aclk`` at the file's corner (see Clocks), which the
+committed file takes from the sign-off tool's environment. Any OpenSTA session
+reads the files as they are.
+
+``scripts/handoff_timing.tcl`` finds the register in one OpenSTA session for
+each level, mode and corner. The session reads the hand-off netlist, the
+corner's Liberty of the kit's cells and of the SRAM macro (at the top also the
+partition's timing model) and the corner's SPEF, and then the committed SDC
+with the clocks propagated. Sign-off times each level in OpenROAD, where the
+procedures leave the clock pins of macros out of the mean. A plain OpenSTA
+session counts them and then chooses another register for ``clk`` at the top,
+so the session holds the macros' clock pins at 0 while the SDC is read. The
+register depends on the corner and not on the mode, and an OpenROAD session
+chose the same one at every level, mode and corner.
+
+.. list-table:: Reference registers, clock pin ``CLK`` of each (run top-24)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - slow
+     - typical
+     - fast
+   * - ``bf_part``
+     - ``clk``
+     - ``u_delay/lane_fraction[2]_reg``
+     - ``u_delay/lane_fraction[2]_reg``
+     - ``row_pitch[2]_reg``
+   * - ``bf_top``
+     - ``clk``
+     - ``u_ctrl.shadow_tx_col_step[78]_reg``
+     - ``ld_data[147]_reg``
+     - ``u_ctrl.shadow_tx_row_step[71]_reg``
+   * - ``bf_top``
+     - ``aclk``
+     - ``tx_col_step[5]_reg``
+     - ``tx_col_step[117]_reg``
+     - ``tx_row_step[99]_reg``
+
+The names belong to the netlist beside them, so every ``make handoff`` writes
+the files again.
+
+A second session reads each written file back with the same views, and the
+worst setup and hold slack at every input and output port (the clock ports
+aside) is compared with the first session's, which read the committed SDC.
+``make handoff`` fails and writes no ``SHA256SUMS`` on a difference above 1 ps,
+on a port that is timed in one session and not in the other, and on a session
+that does not finish. The table goes to ``build/handoff/constraints.txt``, each
+session's log, slacks and differences to ``build/handoff/constraints/``. The 36
+sessions run four at a time on one thread each and take about 3 minutes.
+
+.. list-table:: Read-back of the hand-off constraints (run top-24)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Ports
+     - Checks without a path
+     - Worst setup slack, slow
+     - Worst hold slack, fast
+     - Largest difference
+   * - ``bf_part``
+     - func
+     - 369
+     - 4
+     - 0.977 ns
+     - 0.050 ns
+     - 0 ps
+   * - ``bf_part``
+     - shift
+     - 369
+     - 6
+     - 13.644 ns
+     - 0.050 ns
+     - 0 ps
+   * - ``bf_part``
+     - bist
+     - 369
+     - 4
+     - 0.977 ns
+     - 0.050 ns
+     - 0 ps
+   * - ``bf_top``
+     - func
+     - 486
+     - 82
+     - 0.462 ns
+     - 0.047 ns
+     - 0 ps
+   * - ``bf_top``
+     - shift
+     - 486
+     - 84
+     - 17.250 ns
+     - 0.047 ns
+     - 0 ps
+   * - ``bf_top``
+     - bist
+     - 486
+     - 82
+     - 0.462 ns
+     - 0.047 ns
+     - 0 ps
+
+Every slack agreed exactly, to the femtosecond, at all three corners. The
+checks without a path are those of the mode pins and, at the top, of the 26
+unused inputs, of the 11 outputs tied to 0 and of the hold from the resets,
+which the top's SDC does not check. In shift the resets are held released and
+have no path either. On a copy of the same hand-off the check failed on each of
+three faulty files: the partition's fast func file with the slow corner's
+register (734 checks, up to 4.7 ps), the top's slow func file with the register
+that a plain session chooses (732 checks, up to 3.0 ps), and the top's typical
+shift file without the ``-min`` output delay of ``smp_ready`` (its hold
+untimed).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -523,6 +649,31 @@ level and corner, which ``make check-views`` runs with its logs in
 corners and ``flow/kit.tcl`` reads the one of the corner, so none of the
 figures is an estimate. Note that the macro's fast view is characterized at
 -55 C and the standard cells' at -40 C.
+
+Final databases
+---------------
+
+A later change to either level starts from the final files of the build that
+wrote the hand-off, in ``build/LEVEL/``, and from the level's checklist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - File
+     - Content
+   * - database
+     - ``build/bf_part/final.odb``, ``build/bf_top/final.odb``
+     - the routed layout with its metal fill
+   * - netlist
+     - ``build/LEVEL/final.v``
+     - the hand-off netlist, without filler and decap cells
+   * - parasitics
+     - ``build/LEVEL/final.spef`` (typical), ``final_slow.spef``, ``final_fast.spef``
+     - the final extraction, with the fill as grounded metal
+   * - spare cells
+     - ``build/checks/checklist_LEVEL.log``
+     - the spare groups, their share of the level's cell area and the farthest cell from a spare, from ``make checklist``
 
 Open items
 ----------
