@@ -144,13 +144,14 @@ $(BUILD)/%/fill.def: $(BUILD)/%/keys/fill
 $(BUILD)/%/fill.gds: $(BUILD)/%/fill.def
 	@test -f $@
 
-# extraction with the fill as grounded metal, hand-off netlist, DEF and the final database
+# extraction with the fill as grounded metal and without it, hand-off netlist, DEF and the final database
 $(BUILD)/%/keys/final: $(BUILD)/%/13_eco.odb $(BUILD)/%/fill.def $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/final.tcl flow/fill_load.tcl flow/corners.tcl flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/final.tcl flow/extract.tcl flow/fill_load.tcl flow/corners.tcl flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc \
 	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/final.odb: $(BUILD)/%/keys/final
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/14_final.log $(OPENROAD) flow/final.tcl
-$(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final_slow.spef $(BUILD)/%/final_fast.spef $(BUILD)/%/final.def: \
+$(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final_slow.spef $(BUILD)/%/final_fast.spef $(BUILD)/%/final.def \
+  $(BUILD)/%/final_bare.spef $(BUILD)/%/final_bare_slow.spef $(BUILD)/%/final_bare_fast.spef: \
   $(BUILD)/%/final.odb
 	@test -f $@
 
@@ -269,7 +270,8 @@ ci-early: $(BUILD)/bf_part/6_global.odb $(BUILD)/bf_top/1_synth.v $(BUILD)/bf_pa
 	  --out $(SIGNOFF_OUT)/bf_top.early
 
 # the project's own checks on the final layouts and netlists
-flat-timing: $(foreach level,bf_part bf_top,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final_slow.spef $(BUILD)/$(level)/final_fast.spef)
+flat-timing: $(foreach level,bf_part bf_top,$(BUILD)/$(level)/final.v \
+    $(foreach view,final_slow.spef final_fast.spef final_bare_slow.spef final_bare_fast.spef,$(BUILD)/$(level)/$(view)))
 	BUILD=$(BUILD) REPORT_DIR=$(BUILD)/checks/flat_timing scripts/flat_timing.sh
 
 checklist: $(BUILD)/bf_part/final.odb $(BUILD)/bf_top/final.odb $(HANDOFF_VIEWS)

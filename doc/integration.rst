@@ -539,7 +539,7 @@ copy of the cell library (run release-1). The state of each item:
    * - the top's setup on the kit's Liberty
      - closed: +0.117 ns at sign-off and +0.058 ns in flat timing with grounded fill (run release-1.1)
    * - metal fill in the parasitics
-     - in the database and in the final extraction as grounded metal from run partition-8 on; sign-off's own extraction sees no fill, flat timing does
+     - in the database and in the final extraction as grounded metal from run partition-8 on; sign-off's own extraction sees no fill. Flat timing reads setup with grounded fill and hold both with and without fill (run top-24: hold +0.040 ns with fill and +0.032 ns without at the fast corner)
    * - antenna at the partition inputs
      - the partition's abstract carries gate and diffusion areas per pin; the diodes beside partition inputs and the gates that partition outputs drive stay, since without them 144 nets of the release top break the ratio
    * - extra DRC rule decks

@@ -17,7 +17,10 @@ write_def $build_dir/final.def
 write_db $build_dir/final.odb
 
 # Extraction reorders each net's wire and drops the router's minimum-area patches, so the database and
-# DEF are written ahead of it, and ahead of the fill's copy on the ground net.
+# DEF are written ahead of it, and ahead of the fill's copy on the ground net. The parasitics without
+# fill, the lower bound for hold, are extracted from the written database in a session of their own.
+exec env EXTRACT_DB=$build_dir/final.odb EXTRACT_SPEF=$build_dir/final_bare.spef openroad -no_init -exit \
+  $flow_dir/extract.tcl >@ stdout 2>@ stderr
 ground_fill
 extract_corners $build_dir/final.spef
 read_corner_spefs $build_dir/final.spef

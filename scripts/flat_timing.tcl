@@ -63,19 +63,15 @@ foreach name $partitions {
 }
 
 # parasitics of the top and of each partition instance
-# NO_SPEF=1 times the netlists without wires, for netlists that have no extraction yet
-set with_spef [expr {[setting NO_SPEF 0] ne "1"}]
-if {$with_spef} {
-  # the flow's files for each corner, with fill and with the capacitance scaled as sign-off scales it
-  set top_spef [string map [list {{corner}} $corner] [setting TOP_SPEF $build/bf_top/final_{corner}.spef]]
-  set part_spef [string map [list {{corner}} $corner] [setting PART_SPEF $build/bf_part/final_{corner}.spef]]
+# The top's file goes first. Read after a partition's, it replaces that partition's share of every net
+# through a partition pin instead of joining it, and those drivers show as partly annotated. Read
+# again, a file replaces what an earlier one annotated.
+proc read_parasitics {title top_spef part_spef} {
   foreach file [list $top_spef $part_spef] {
     if {![file readable $file]} { error "no parasitics: $file" }
   }
-  # The top's file goes first. Read after a partition's, it replaces that partition's share of every
-  # net through a partition pin instead of joining it, and those drivers show as partly annotated.
   read_spef $top_spef
-  foreach name $partitions { read_spef -path $name $part_spef }
+  foreach name $::partitions { read_spef -path $name $part_spef }
   lassign [capture {report_parasitic_annotation -report_unannotated}] result listing
   set counts {}
   set kind ""
@@ -107,12 +103,45 @@ if {$with_spef} {
       [dict get $counts partial] != [llength $partial]} {
     error "the parasitic annotation report lists other drivers than it counts"
   }
-  section "parasitic annotation" [format "top %s\npartition %s\n%d drivers without parasitics, %d of them without loads\n%d drivers partly annotated" \
+  section "parasitic annotation $title" [format "top %s\npartition %s\n%d drivers without parasitics, %d of them without loads\n%d drivers partly annotated" \
     $top_spef $part_spef [dict get $counts unannotated] $floating [llength $partial]]
   if {[llength $unannotated] || [llength $partial]} {
-    section "drivers with loads and without parasitics" [join [concat $unannotated $partial] \n] 60
-    fail "[llength $unannotated] loaded drivers without parasitics and [llength $partial] partly annotated"
+    section "drivers with loads and without parasitics $title" [join [concat $unannotated $partial] \n] 60
+    fail "$title: [llength $unannotated] loaded drivers without parasitics and [llength $partial] partly annotated"
   }
+}
+
+# net names of a SPEF file, through its name map
+proc spef_nets {file} {
+  set names [dict create]
+  set nets {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+      lappend nets [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      dict set names $index $name
+    }
+  }
+  close $stream
+  lsort $nets
+}
+
+# NO_SPEF=1 times the netlists without wires, for netlists that have no extraction yet
+set with_spef [expr {[setting NO_SPEF 0] ne "1"}]
+proc corner_file {name default} {
+  string map [list {{corner}} $::corner] [setting $name $default]
+}
+if {$with_spef} {
+  # the flow's files for each corner, with the capacitance scaled as sign-off scales it
+  set top_spef [corner_file TOP_SPEF $build/bf_top/final_{corner}.spef]
+  set part_spef [corner_file PART_SPEF $build/bf_part/final_{corner}.spef]
+  set top_bare_spef [corner_file TOP_BARE_SPEF $build/bf_top/final_bare_{corner}.spef]
+  set part_bare_spef [corner_file PART_BARE_SPEF $build/bf_part/final_bare_{corner}.spef]
+  foreach file [list $top_bare_spef $part_bare_spef] {
+    if {![file readable $file]} { error "no parasitics: $file" }
+  }
+  read_parasitics "with fill" $top_spef $part_spef
 } else {
   section "parasitic annotation" "none read (NO_SPEF=1)"
 }
@@ -208,8 +237,7 @@ if {!$clean} { fail "check_setup reports unconstrained or unclocked logic" }
 # slack
 set endpoints [sta::endpoint_count]
 if {!$endpoints} { fail "no timing endpoints" }
-set figures {}
-foreach {check side} {setup max hold min} {
+proc slack_figures {check side title} {
   set worst [sta::worst_slack_cmd $side]
   if {$worst >= 1e29} {
     fail "no $check paths"
@@ -218,9 +246,12 @@ foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui $worst]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   set violators [sta::endpoint_violation_count $side]
-  if {$worst < 0} { fail [format "%s slack %.3f ns at %d endpoints" $check $worst $violators] }
-  lappend figures [format %.3f $worst] [format %.3f $total] $violators
+  if {$worst < 0} { fail [format "%s slack %s %.3f ns at %d endpoints" $check $title $worst $violators] }
+  list [format %.3f $worst] [format %.3f $total] $violators
 }
+set fill_title [expr {$with_spef ? "with fill" : "without parasitics"}]
+lassign [slack_figures setup max $fill_title] setup_worst setup_total setup_violators
+lassign [slack_figures hold min $fill_title] hold_worst hold_total hold_violators
 lassign [capture {report_check_types -min_pulse_width -min_period -violators}] result text
 if {[string trim $text] ne ""} {
   section "pulse width and period" $text 60
@@ -232,16 +263,41 @@ if {$mode eq "func"} { source scripts/crossing_skew.tcl }
 set paths [setting PATHS 10]
 set options "-group_path_count $paths -endpoint_path_count 1 -sort_by_slack -digits 3"
 section "setup endpoints" [lindex [capture "report_checks -path_delay max $options -format end"] 1]
-section "hold endpoints" [lindex [capture "report_checks -path_delay min $options -format end"] 1]
+section "hold endpoints $fill_title" [lindex [capture "report_checks -path_delay min $options -format end"] 1]
 section "worst setup paths" [lindex [capture "report_checks -path_delay max $options -fields {slew cap fanout}"] 1]
-section "worst hold paths" [lindex [capture "report_checks -path_delay min $options -fields {slew cap fanout}"] 1]
+section "worst hold paths $fill_title" [lindex [capture "report_checks -path_delay min $options -fields {slew cap fanout}"] 1]
 section "slew, capacitance and fanout" \
   [lindex [capture {report_check_types -max_slew -max_capacitance -max_fanout -violators}] 1] 60
 
-lassign $figures setup_worst setup_total setup_violators hold_worst hold_total hold_violators
+# Grounded fill is the upper bound of the fill's capacitance, and the layout without fill the lower one,
+# so hold is timed again without it. The constraints are not read again, and the port delays keep the
+# reference registers chosen with fill.
+set bare {- - -}
+if {$with_spef} {
+  # A net that the files without fill lack would keep its parasitics with fill, which the annotation
+  # report cannot tell, so both extractions must list the same nets.
+  foreach {with_fill without_fill} [list $top_spef $top_bare_spef $part_spef $part_bare_spef] {
+    set fill_nets [spef_nets $with_fill]
+    set bare_nets [spef_nets $without_fill]
+    if {$fill_nets ne $bare_nets} {
+      set listed [dict create]
+      foreach net $bare_nets { dict set listed $net 1 }
+      set missing [lmap net $fill_nets { expr {[dict exists $listed $net] ? [continue] : $net} }]
+      fail "$without_fill lists [llength $bare_nets] nets and $with_fill [llength $fill_nets],\
+        [llength $missing] of them missing (such as [lrange $missing 0 4])"
+    }
+  }
+  read_parasitics "without fill" $top_bare_spef $part_bare_spef
+  set bare [slack_figures hold min "without fill"]
+  if {$mode eq "func"} { crossing_path_report "without fill" min }
+  section "hold endpoints without fill" [lindex [capture "report_checks -path_delay min $options -format end"] 1]
+  section "worst hold paths without fill" [lindex [capture "report_checks -path_delay min $options -fields {slew cap fanout}"] 1]
+}
+lassign $bare bare_worst bare_total bare_violators
+
 set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
-set row [list $mode $corner $setup_worst $setup_total $hold_worst $hold_total $endpoints $setup_violators \
-  $hold_violators [expr {$with_spef ? "spef" : "none"}] $verdict]
+set row [list $mode $corner $setup_worst $setup_total $hold_worst $hold_total $bare_worst $bare_total $endpoints \
+  $setup_violators $hold_violators $bare_violators [expr {$with_spef ? "spef" : "none"}] $verdict]
 section "summary" $row
 close $report
 set stream [open $row_file w]
