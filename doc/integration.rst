@@ -549,6 +549,6 @@ copy of the cell library (run release-1). The state of each item:
    * - output ports
      - the buffer of 80 of the top's 131 outputs and of 48 of the partition's 52 also drives the level's internal loads of that net, up to 988 um away (run top-20), so internal paths see the chip's port load, which a timing model cannot show
    * - crossing hold buffers
-     - 37 on nets from the partitions, none into them (run release-1.1); they were placed at the tree stage before the first ECO round trimmed the clock delay chains and are not taken out
+     - 37 on nets from the partitions, none into them (run release-1.1); they were placed at the tree stage before the first ECO round trimmed the clock delay chains. The first ECO round now takes such buffers out after its trim, and its hold repair puts back those that hold needs: on run top-24's input to the round, without the round's setup repair and routing, 39 were taken out and 7 put back, where otherwise the 39 stay and 1 is added. No build has run the round with it yet
    * - the top's I/O strip utilization
      - 55.6% at placement in release 1.1 against 52% with 3 points either side (spine 51.2%), found by the floorplan check after the release; the floorplan now gives the strip 23 rows, and that top (run top-24, 3,529.44 x 2,048.76 um) places it at 54.7% and is signed off outside a release build

@@ -435,6 +435,9 @@ set split_rerouted [retie_split_pins $split]
 if {$pass == 1 && [info exists eco_round_crossing_trim]} {
   source [file join $flow_dir $level clocks.tcl]
   foreach line [trim_crossing_delay {*}$eco_round_crossing_trim] { note $line }
+  lassign [remove_crossing_hold_buffers] stale_removed stale_kept
+  note "hold buffers on the crossing nets from earlier repairs: [llength $stale_removed] removed, [llength $stale_kept] kept"
+  trace add execution repair_timing leave [list note_crossing_hold_repair $stale_kept]
 }
 note "macro pins buffered: [buffer_macro_pins]"
 # a level may keep only the hold repair here, which adds short local nets alone
