@@ -166,4 +166,4 @@ proc crossing_path_report {title sides} {
     [join $lines \n]
 }
 
-crossing_path_report "with fill" {max min}
+crossing_path_report $fill_title {max min}
