@@ -677,7 +677,9 @@ Inserted on the port's net, the buffer would also take the register's other
 loads (scan inputs and the output register's hold loop, up to 988 um away at
 ``pix_data[35]``, run top-20), so those go back to the buffer's input and the
 port budgets and timing models describe the pin. The checklist fails an output
-port whose driver has another load or stands more than 25 um from the pin.
+port whose driver has another load or stands more than 60 um from the pin,
+since the first row lies about 23 um inside the die edge and neighbouring
+ports share it.
 The clock ports are left to their trees. At the top, chains of five or more buffers
 that setup repair strung along one net are taken out before global routing.
 After routing, the partition is repaired on parasitics extracted from its

@@ -129,7 +129,8 @@ dict for {extent span} $spare_areas {
 set spare_clocks [expr {[info exists clock_ports] ? $clock_ports : {clk}}]
 
 # Every group gets a flop on the level's main clock. A second clock's flops go to the fewest groups
-# that bring each of its registers within reach of one, chosen greedily.
+# that bring each of its registers within reach of one, chosen greedily, with 12 um kept back for the
+# registers' later moves (run top-24's placement with a full reach: 149.5 um after the tree).
 set clock_nets {}
 foreach name $spare_clocks {
   set port [$block findBTerm $name]
@@ -142,17 +143,25 @@ foreach name [lrange $spare_clocks 1 end] {
   foreach iterm [[dict get $clock_nets $name] getITerms] {
     if {[$iterm isInputSignal]} { lappend registers [[$iterm getInst] getLocation] }
   }
-  set reached {}
-  foreach point $points {
-    lassign $point x y
-    set near {}
-    set index 0
-    foreach location $registers {
-      lassign $location rx ry
-      if {abs($rx - $x) + abs($ry - $y) <= $reach} { lappend near $index }
-      incr index
+  set reached [lrepeat [llength $points] {}]
+  set index 0
+  foreach location $registers {
+    lassign $location rx ry
+    set nearest {}
+    set nearest_distance inf
+    set group 0
+    foreach point $points {
+      set distance [expr {abs($rx - [lindex $point 0]) + abs($ry - [lindex $point 1])}]
+      if {$distance <= $reach - [ord::microns_to_dbu 12.0]} { lset reached $group [concat [lindex $reached $group] $index] }
+      if {$distance < $nearest_distance} {
+        set nearest $group
+        set nearest_distance $distance
+      }
+      incr group
     }
-    lappend reached $near
+    # a register that no group reaches with the margin takes its nearest
+    if {$nearest_distance > $reach - [ord::microns_to_dbu 12.0]} { lset reached $nearest [concat [lindex $reached $nearest] $index] }
+    incr index
   }
   set uncovered [dict create]
   for {set index 0} {$index < [llength $registers]} {incr index} { dict set uncovered $index 1 }

@@ -297,9 +297,12 @@ figure "spare groups with two of each logic type, both ties and a flop" \
   [expr {[llength $short] ? "[llength $short] short: [join [lrange $short 0 2] {, }]" : "all [dict size $groups]"}] "all" \
   [judge [expr {![llength $short]}]]
 
-# each output port driven by a cell that drives nothing else, within 25 um of the pin
+# Each output port is driven by a cell that drives nothing else, beside its pin. The first row lies
+# about 23 um inside the die's edge, and the buffers of neighbouring pins share the rows there, so
+# beside means within 60 um.
 set outputs 0
 set shared {}
+set farthest {0.0 ""}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
   incr outputs
@@ -315,10 +318,12 @@ foreach bterm [$block getBTerms] {
   lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px0 py0 px1 py1
   lassign [box_um [$driver getBBox]] x0 y0 x1 y1
   set distance [expr {abs(($x0 + $x1 - $px0 - $px1) / 2) + abs(($y0 + $y1 - $py0 - $py1) / 2)}]
-  if {$distance > 25.0} { lappend shared [format "%s (driver %.0f um away)" [$bterm getName] $distance] }
+  if {$distance > [lindex $farthest 0]} { set farthest [list $distance [$bterm getName]] }
+  if {$distance > 60.0} { lappend shared [format "%s (driver %.0f um away)" [$bterm getName] $distance] }
 }
-figure "output ports whose driver drives the port alone, within 25 um" \
-  [format "%d of %d%s" [expr {$outputs - [llength $shared]}] $outputs [expr {[llength $shared] ? ", not: [join [lrange $shared 0 2] {, }]" : ""}]] \
+figure "output ports whose driver drives the port alone, within 60 um" \
+  [format "%d of %d, farthest %.1f um at %s%s" [expr {$outputs - [llength $shared]}] $outputs {*}$farthest \
+    [expr {[llength $shared] ? ", not: [join [lrange $shared 0 2] {, }]" : ""}]] \
   "all" [judge [expr {![llength $shared]}]]
 
 # TopMetal1 over the spine, the share of its width that each rail's straps cover at mid-height
