@@ -110,8 +110,9 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/keys/route
 
 # timing repair on the extracted layout and incremental routing
 $(BUILD)/%/keys/eco: $(BUILD)/%/10_route.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl flow/ports.tcl \
-	  sdc/$*.func.sdc flow/$*/settings.tcl $(COMMON)
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/eco_timing.tcl flow/fill.py \
+	  flow/fill_load.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl flow/ports.tcl sdc/$*.func.sdc sdc/$*.shift.sdc sdc/$*.bist.sdc \
+	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/11_eco.log $(OPENROAD) flow/eco.tcl
 
@@ -119,8 +120,8 @@ $(BUILD)/%/11_eco.odb: $(BUILD)/%/keys/eco
 # of their own with fill drawn on a snapshot; the top's fill keeps clear of the partition's GDS
 $(BUILD)/bf_top/keys/eco_round $(BUILD)/bf_top/keys/eco_round2: $(BUILD)/bf_part/final.gds
 $(BUILD)/%/keys/eco_round: $(BUILD)/%/11_eco.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/crossing.tcl flow/extract.tcl flow/eco_timing.tcl flow/fill.py \
-	  flow/fill_load.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl flow/$*/clocks.tcl flow/ports.tcl sdc/$*.func.sdc sdc/$*.shift.sdc \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/eco_check.tcl flow/crossing.tcl flow/extract.tcl flow/eco_timing.tcl flow/fill.py \
+	  flow/fill_load.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl flow/$*/clocks.tcl flow/ports.tcl sdc/$*.func.sdc sdc/$*.shift.sdc sdc/$*.bist.sdc \
 	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/12_eco.odb: $(BUILD)/%/keys/eco_round
 	$(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/12_eco.log $(OPENROAD) flow/eco_round.tcl
@@ -128,8 +129,8 @@ $(BUILD)/%/12_eco.odb: $(BUILD)/%/keys/eco_round
 # a second round on the first round's layout, for the antenna gates and pin limits that its routing
 # left, where a level asks for one (elsewhere the stage passes the layout on)
 $(BUILD)/%/keys/eco_round2: $(BUILD)/%/12_eco.odb $(BUILD)/%/keys/tools FORCE
-	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/crossing.tcl flow/extract.tcl flow/eco_timing.tcl flow/fill.py \
-	  flow/fill_load.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl flow/$*/clocks.tcl flow/ports.tcl sdc/$*.func.sdc sdc/$*.shift.sdc \
+	@$(KEY) $@ $(filter-out FORCE %/keys/tools,$^) flow/eco_round.tcl flow/eco_check.tcl flow/crossing.tcl flow/extract.tcl flow/eco_timing.tcl flow/fill.py \
+	  flow/fill_load.tcl flow/decap.tcl flow/corners.tcl flow/$*/routing.tcl flow/$*/clocks.tcl flow/ports.tcl sdc/$*.func.sdc sdc/$*.shift.sdc sdc/$*.bist.sdc \
 	  flow/$*/settings.tcl $(COMMON)
 $(BUILD)/%/13_eco.odb: $(BUILD)/%/keys/eco_round2
 	ECO_PASS=2 $(STAGE_ENV) $(RUN) $(BUILD)/$*/logs/13_eco.log $(OPENROAD) flow/eco_round.tcl

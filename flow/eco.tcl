@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] $level routing.tcl]
 source [file join [file dirname [info script]] decap.tcl]
+source [file join [file dirname [info script]] eco_check.tcl]
 
 # Timing repair on the routed layout with its extracted parasitics, since placement estimates read
 # long routed nets short.
@@ -22,14 +23,26 @@ if {!$eco_repair} {
   exit
 }
 
-extract_corners $build_dir/reports/eco_before.spef
-read_corner_spefs $build_dir/reports/eco_before.spef
+lassign [extract_snapshot eco_before] snapshot spef bare_spef
+set timing_before [stage_timing $snapshot $spef $bare_spef $build_dir/reports/eco_timing_before.txt]
+file delete $snapshot
+read_corner_spefs $spef
 read_flow_constraints_propagated
 
 begin_report eco
 report {report_worst_slack -max -digits 3}
 report {report_worst_slack -min -digits 3}
 report {report_tns -digits 3}
+
+# cells and net connections before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set nets_before [$net getName] [net_pins $net] }
+}
 
 # filler leaves room for the repair; decap stays
 foreach inst [$block getInsts] {
@@ -39,13 +52,20 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_nets
 repair_timing -setup -skip_last_gasp -setup_margin 0.05
+# hold on the parasitics without fill, its lower bound
+read_corner_spefs $bare_spef
 repair_hold_by_role 0.03
 
-# Where the repair needs more room than the rows keep free beside the decap, the decap gives way and
-# is put back in the gaps that remain after legalisation.
+# Where the repair needs more room than the rows keep free beside the decap, the decap may give way
+# and be put back in the gaps that remain after legalisation. That changes far more of the layout
+# than the repair, so the stage fails instead, unless the level allows it.
+if {![info exists eco_allow_refill]} { set eco_allow_refill 0 }
 set decap_refilled 0
 if {[catch {detailed_placement} message]} {
   puts "legalisation with the decap in place failed: $message"
+  if {!$eco_allow_refill} {
+    error "eco: legalisation failed and this level does not allow its decap to be taken out and put back"
+  }
   foreach inst [$block getInsts] {
     if {[string match DECAP_* [$inst getName]]} { odb::dbInst_destroy $inst }
   }
@@ -55,13 +75,22 @@ if {[catch {detailed_placement} message]} {
 }
 global_connect
 
+if {![info exists eco_move_limit]} { set eco_move_limit 500 }
+set moved [moved_cells $cells_before]
+note "cells that were there before and moved: $moved (limit $eco_move_limit)"
+if {$moved > $eco_move_limit} {
+  error "eco: legalisation moved $moved cells that the repair did not change, over the limit of $eco_move_limit"
+}
+
+# Only the nets on new, resized or moved cells, and the nets whose pins changed, are routed again.
+# Extraction ran in sessions of its own, so the other wires stay as the router left them.
+set touched [touched_nets $cells_before $nets_before]
 set rerouted 0
-# Extraction in this session reordered the wires, which detailed routing cannot read back (DRT-1010),
-# so every signal net is routed again along its guides.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
 }
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
@@ -75,9 +104,18 @@ if {$violations > 0} {
 filler_placement -prefix FILLER_ $filler_cells
 global_connect
 
-note "nets routed again: $rerouted"
+note "nets touched by the repair: [dict size $touched], of which routed before: $rerouted"
 note "decap taken out and put back for the repair: $decap_refilled"
+note "routing violations: [detailed_route_num_drvs]"
 note "antenna violations after the ECO route: $violations"
 report {check_placement -verbose}
+
+lassign [extract_snapshot eco_after] snapshot spef bare_spef
+set timing_after [stage_timing $snapshot $spef $bare_spef $build_dir/reports/eco_timing_after.txt]
+file delete $snapshot
+set failures [closing_check $timing_before $timing_after "timing before and after the repair"]
+if {[llength $failures]} {
+  error "eco: [llength $failures] endpoints violate anew or lost more than $eco_slack_loss ns"
+}
 
 save_checkpoint 11_eco

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] $level routing.tcl]
 source [file join [file dirname [info script]] decap.tcl]
 source [file join [file dirname [info script]] crossing.tcl]
+source [file join [file dirname [info script]] eco_check.tcl]
 
 # Gate pins over the antenna ratio, each as {instance pin}, from check_antennas' report
 proc antenna_pins {report} {
@@ -75,8 +76,10 @@ proc net_guides {net} {
 # hundred micrometres (1.1 pF on sg13g2_buf_2, -4.576 ns at a reset pin, run release-1.1). A tree
 # over a few pins is about as long as its box's half perimeter, so guides over twice that and 200 um
 # are a detour: at three times and 500 um, a gate's net of about 1.7 mm over a 450 um box was left
-# (0.38 pF on an sg13g2_o21ai_1, run top-22).
+# (0.38 pF on an sg13g2_o21ai_1, run top-22). This is a fallback, counted over the round and bounded
+# by the level's limit of nets, since each straightened net is routed in one box over all its pins.
 proc straighten_detours {nets} {
+  global detour_nets detour_length
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
@@ -114,11 +117,24 @@ proc straighten_detours {nets} {
       set copy [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
       $copy setIsConnectedToTerm [expr {$layer eq "Metal1"}]
     }
-    puts [format "detour straightened: %s, %.0f um of guides over a %.0f um box" [$net getName] \
+    note [format "detour straightened: %s, %.0f um of guides over a %.0f um box" [$net getName] \
       [ord::dbu_to_microns $routed] [ord::dbu_to_microns $span]]
     incr count
+    incr detour_nets
+    set detour_length [expr {$detour_length + [ord::dbu_to_microns [expr {$routed - $span}]]}]
   }
   return $count
+}
+set detour_nets 0
+set detour_length 0.0
+if {![info exists eco_round_detour_limit]} { set eco_round_detour_limit 20 }
+proc check_detours {} {
+  global detour_nets detour_length eco_round_detour_limit round_name
+  note [format "detours straightened in the round: %d nets, %.0f um of guides beyond their boxes (limit %d nets)" \
+    $detour_nets $detour_length $eco_round_detour_limit]
+  if {$detour_nets > $eco_round_detour_limit} {
+    error "$round_name: $detour_nets detours straightened, over the limit of $eco_round_detour_limit"
+  }
 }
 
 # A diode's net keeps the corridor of its last global route, with the gcells between each gate and its
@@ -190,59 +206,8 @@ if {$round_diodes} {
   set antenna_pins [antenna_pins $build_dir/reports/${round_name}_antenna_before.rpt]
 }
 
-# Violating endpoints in func and shift at the slow and fast corners, one session a corner and check
-# with the corner's own aclk offset, written to a file of lines {mode corner check endpoint slack}.
-# Setup is read with the fill and hold without it, since grounded fill is the upper bound of the
-# capacitance and no fill the lower one (run partition-8: hold at the fast corner +0.013 ns with fill,
-# -0.025 ns at sign-off, which sees none).
-proc round_violations {database spef bare_spef out} {
-  global flow_dir
-  set parts {}
-  foreach corner {slow fast} {
-    foreach {check file} [list setup $spef hold $bare_spef] {
-      exec env TIMING_DB=$database TIMING_SPEF=$file TIMING_CORNER=$corner TIMING_CHECK=$check \
-        TIMING_OUT=$out.$corner.$check openroad -no_init -exit $flow_dir/eco_timing.tcl >@ stdout 2>@ stderr
-      lappend parts $out.$corner.$check
-    }
-  }
-  set lines {}
-  foreach part $parts {
-    set stream [open $part]
-    lappend lines {*}[split [string trim [read $stream]] \n]
-    close $stream
-    file delete $part
-  }
-  set stream [open $out w]
-  puts $stream [join $lines \n]
-  close $stream
-  return [lsearch -all -inline -not -exact $lines {}]
-}
-
-# Fill is drawn on a snapshot of the layout as the fill stage will draw it on the final one, so that
-# the round repairs on the capacitance that fill adds (run fill-1: up to 0.43 ns on the partition's
-# weakest paths).
-proc snapshot_fill {name} {
-  global build_dir level flow_dir
-  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-  set base $build_dir/reports/$name
-  write_def $base.def
-  exec $python $flow_dir/fill.py $level [file dirname $build_dir] $base.def \
-    $base.fill.def $base.fill.gds >@ stdout 2>@ stderr
-  file delete $base.def $base.fill.gds
-  return $base.fill.def
-}
-
-# Extraction runs in a session of its own, because it reorders the wires it reads and drops the
-# router's minimum-area patches.
-set spef $build_dir/reports/$round_name.spef
-set snapshot $build_dir/reports/$round_name.odb
-write_db $snapshot
-set fill [snapshot_fill $round_name]
-exec env EXTRACT_DB=$snapshot EXTRACT_SPEF=$spef EXTRACT_FILL=$fill openroad -no_init -exit $flow_dir/extract.tcl \
-  >@ stdout 2>@ stderr
-set bare_spef $build_dir/reports/${round_name}_bare.spef
-exec env EXTRACT_DB=$snapshot EXTRACT_SPEF=$bare_spef openroad -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
-round_violations $snapshot $spef $bare_spef $build_dir/reports/${round_name}_violations_before.txt
+lassign [extract_snapshot $round_name] snapshot spef bare_spef
+set timing_before [stage_timing $snapshot $spef $bare_spef $build_dir/reports/${round_name}_timing_before.txt]
 file delete $snapshot
 read_corner_spefs $spef
 read_flow_constraints_propagated
@@ -416,9 +381,6 @@ proc buffer_macro_pins {} {
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -746,36 +708,13 @@ if {$whole_failed} {
 }
 global_connect
 
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  lassign [dict get $cells_before $name] master location orient
-  if {$master eq [[$inst getMaster] getName] && ($location ne [$inst getLocation] || $orient ne [$inst getOrient])} { incr moved }
-}
+set moved [moved_cells $cells_before]
 note "cells that were there before and moved: $moved (limit $eco_round_move_limit)"
 if {$moved > $eco_round_move_limit} {
   error "$round_name: legalisation moved $moved cells that the repair did not change, over the limit of $eco_round_move_limit"
 }
 
-# nets on a cell that is new, resized or moved, and nets whose pins changed
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
+set touched [touched_nets $cells_before $nets_before]
 foreach net $split_rerouted {
   dict set touched [$net getName] $net
 }
@@ -788,6 +727,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 note "detours straightened: [straighten_detours [dict values $touched]]"
+check_detours
 
 # only where the diode is the net's one change
 set corridors 0
@@ -930,38 +870,13 @@ note "routing violations: [detailed_route_num_drvs]"
 note "antenna violations after the ECO route: $violations"
 report {check_placement -verbose}
 
-# The round's own timing: extracted again and timed in each mode and corner, it fails on an endpoint
-# that violates now and did not before the round.
-set before [dict create]
-set stream [open $build_dir/reports/${round_name}_violations_before.txt]
-foreach line [split [read $stream] \n] {
-  if {[llength $line] == 5} { dict set before [lrange $line 0 3] [lindex $line 4] }
-}
-close $stream
-proc closing_timing {before try} {
-  global build_dir round_name flow_dir
-  set base $build_dir/reports/${round_name}_after
-  write_db $base.odb
-  set fill [snapshot_fill ${round_name}_after]
-  exec env EXTRACT_DB=$base.odb EXTRACT_SPEF=$base.spef EXTRACT_FILL=$fill openroad -no_init -exit $flow_dir/extract.tcl \
-    >@ stdout 2>@ stderr
-  exec env EXTRACT_DB=$base.odb EXTRACT_SPEF=${base}_bare.spef openroad -no_init -exit $flow_dir/extract.tcl \
-    >@ stdout 2>@ stderr
-  set new_violations {}
-  set worst [dict create]
-  foreach line [round_violations $base.odb $base.spef ${base}_bare.spef $build_dir/reports/${round_name}_violations_after.txt] {
-    lassign $line mode corner check endpoint slack
-    if {$endpoint eq "-"} {
-      dict set worst "$mode $corner $check" $slack
-      continue
-    }
-    if {![dict exists $before [lrange $line 0 3]]} { lappend new_violations $line }
-  }
-  file delete $base.odb
-  dict for {key slack} $worst { note "after the round ($try), $key worst slack $slack ns" }
-  note "endpoints violating after the round ($try) and not before it: [llength $new_violations]"
-  foreach line [lrange $new_violations 0 19] { note "  $line" }
-  return $new_violations
+# The round's own timing, extracted again and compared with the timing before it
+proc closing_timing {try} {
+  global build_dir round_name timing_before
+  lassign [extract_snapshot ${round_name}_after] snapshot spef bare_spef
+  set timing_after [stage_timing $snapshot $spef $bare_spef $build_dir/reports/${round_name}_timing_after.txt]
+  file delete $snapshot
+  return [closing_check $timing_before $timing_after "timing before the round and after it ($try)"]
 }
 
 # Hold that the round's own rerouting breaks again is repaired once more on the extraction after it,
@@ -1036,6 +951,7 @@ proc after_route_fixup {spef bare_spef hold drivers} {
   set added [expr {[llength [$block getInsts]] - [dict size $cells]}]
   global_route -end_incremental -allow_congestion
   note "detours straightened after the repair: [straighten_detours [dict values $changed]]"
+  check_detours
   detailed_route -output_drc $build_dir/reports/${round_name}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   note "repaired again after the round's routing: $added cells added less decap cleared, $sized drivers sized up, [dict size $changed] nets routed again, routing violations [detailed_route_num_drvs]"
 }
@@ -1048,8 +964,8 @@ proc electrical_violations {spef} {
 }
 
 set after_spef $build_dir/reports/${round_name}_after.spef
-set new_violations [closing_timing $before 1]
-set hold_only [expr {[llength $new_violations] && [llength [lsearch -all -index 2 -exact $new_violations setup]] == 0}]
+set failures [closing_timing 1]
+set hold_only [expr {[llength $failures] && [llength [lsearch -all -index 3 -exact $failures setup]] == 0}]
 set sizing [expr {$pass in $eco_round_driver_passes}]
 set electrical [electrical_violations $after_spef]
 note "pins over their load or slew limit after the round (1): $electrical"
@@ -1066,11 +982,11 @@ if {$hold_only || ($sizing && $electrical)} {
   if {$round > 1} { note "antenna violations after the repair's diodes: $violations" }
   filler_placement -prefix FILLER_ $filler_cells
   global_connect
-  set new_violations [closing_timing $before 2]
+  set failures [closing_timing 2]
   note "pins over their load or slew limit after the round (2): [electrical_violations $after_spef]"
 }
-if {[llength $new_violations]} {
-  error "$round_name: [llength $new_violations] endpoints violate after the round that did not before it"
+if {[llength $failures]} {
+  error "$round_name: [llength $failures] endpoints violate anew or lost more than $eco_slack_loss ns"
 }
 
 save_checkpoint $round_output
