@@ -625,24 +625,19 @@ the top that cell must also stand within 25 um of the pin, or the port gets a
 buffer at its pin ahead of it. The clock ports are left to their trees. At the top, chains of five or more buffers
 that setup repair strung along one net are taken out before global routing.
 After routing, the partition is repaired on parasitics extracted from its
-layout (slew, capacitance, setup and hold) and routed again in full. A second
-round then repairs it once more and routes again only the nets that it touched.
-It also gives a buffer to each SRAM pin past 80% of its table's range, and a
-tie cell of its own to the pins that a split tie net leaves apart. The top has
-no full reroute and repairs in this round alone. There the cells that the
+layout (slew, capacitance, setup and hold), and only the nets on new, resized
+or moved cells and the nets whose pins changed are routed again. A second
+round then repairs it once more the same way.
+The round also gives a buffer to each SRAM pin past 80% of its table's range, and a
+tie cell of its own to the pins that a split tie net leaves apart. The top
+leaves out the repair after routing and is repaired in the rounds alone. There the cells that the
 repair did not change are locked before legalisation, because moving them
 rerouted hundreds of nets with detours through the spine (runs top-6 and
 top-7). The decap under the changed cells is cleared first. If a changed cell
 still finds no site, every cell may move, which reroutes many more nets (run
-top-12). A round fails when legalisation has moved more than 500 cells that the
-repair did not change, and when it would take out all decap and put it back,
-unless the level's settings allow it; such a fallback once completed a round
-with setup at -4.525 ns (run top-15). The partition's round moves 78 to 148
+top-12). The partition's round moves 78 to 148
 cells (runs partition-6 to partition-9). Driver sizing leaves the buffers of clock nets
-alone. Each round ends with its own extraction and a timing report in ``func``
-and ``shift`` at the slow and fast corners, and it fails on an endpoint that
-violates after the round and did not before it, setup read with grounded fill
-and hold without fill, the two bounds of the fill's capacitance. When the
+alone. When a
 round's own rerouting leaves new hold violations alone, hold is repaired once
 more on the extraction after it, with every other cell locked, before the
 round is judged (run partition-9). Hold is repaired once with the
@@ -680,6 +675,90 @@ sg13g2_buf_4 at its output, which takes its load (an sg13g2_o21ai_1 had driven
 0.38 pF at 5.65 ns, run top-22). The router's own antenna repair is not used on the routed top,
 since its incremental global route left detailed routing stuck (runs top-12 and
 top-15).
+
+ECO safeguards
+--------------
+
+Both ECO stages, the repair after routing and the rounds, extract their layout
+before and after the repair in sessions of their own, for setup with fill drawn
+on a snapshot and for hold without fill. The repair works on the extraction
+before it, and both extractions are timed in ``func``, ``shift`` and ``bist``
+at the slow and fast corners. Each mode is timed in a session of its
+own on its own constraints, so ``shift`` runs at its 40 ns period and no mode
+keeps another's case analysis. The stage's report (``eco.txt``,
+``eco_round.txt`` and ``eco_round2.txt``) ends with a table of worst and total
+negative slack, setup and hold, before and after the stage in each mode and
+corner, with the count of endpoints that violate after it. A stage stops
+without writing its database when any of the following holds. The limits are
+the defaults, and a level may set others in its routing settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage fails when
+     - Setting, repair after routing
+     - Setting, rounds
+     - Default
+   * - legalisation moved more cells that the repair did not change than the limit
+     - ``eco_move_limit``
+     - ``eco_round_move_limit``
+     - 500
+   * - legalisation needs all decap taken out and put back
+     - ``eco_allow_refill``
+     - ``eco_round_allow_refill``
+     - 0 (not allowed)
+   * - an endpoint violates after the stage and did not before it
+     - none
+     - none
+     - always
+   * - an endpoint that violated before the stage lost more slack than the margin
+     - ``eco_slack_loss``
+     - ``eco_slack_loss``
+     - 0.020 ns
+   * - a round straightened the guides of more nets than the limit
+     - none
+     - ``eco_round_detour_limit``
+     - 20 nets
+
+The straightening of detours is a fallback. The round counts the nets that it
+straightens over all its global routes and reports them with the length of
+their guides beyond their boxes' half perimeter, in a line of the form
+``detours straightened in the round: N nets, L um of guides beyond their
+boxes (limit M nets)``. Run top-24 straightened one net in its first round and
+18 in its second, and run top-23 20 in its second.
+
+Each safeguard was seen to fail once on a copy, run with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Safeguard
+     - Test
+     - Result
+   * - moved cells
+     - the repair after routing on a copy of release 1.1's routed partition with ``eco_move_limit`` at 0
+     - stopped after legalisation with 115 cells moved against 0
+   * - decap refill
+     - the repair after routing on a copy of release 1.1's routed partition whose filler was renamed so that the stage keeps it, which leaves the repair's cells no free site
+     - stopped after legalisation failed on four resized registers (DPL-0036, ``rd_data[0]_reg`` and three more)
+   * - new violating endpoint
+     - the closing check on three copies of release 1.1's routed partition with the same extraction, the buffer nearest the worst setup endpoint (``u_delay/place7034``) taken for sg13g2_dlygate4sd1_1
+     - failed with ``u_delay/ring[0][190]_reg/D`` new at -0.083 ns (+0.026 ns before) in ``func`` and ``bist`` at the slow corner
+   * - slack loss
+     - the same copy with that buffer then taken for sg13g2_dlygate4sd3_1
+     - failed with that endpoint at -0.521 ns (-0.083 ns before) and 8 more endpoints violating anew
+   * - straightened nets
+     - the top's first round on a copy of run top-24's input with ``eco_round_detour_limit`` at 0
+     - stopped after the global route with one net straightened against 0 (``_04301_``, 1,267 um of guides over a 475 um box, 792 um beyond it)
+
+On the same copy of release 1.1's routed partition with the defaults, the
+repair after routing moved 115 cells, touched 180 nets and routed again the 167
+of them that had wires, against all 24,143 signal nets before. Routing and
+antennas ended clean, and setup at the slow corner with fill went from +0.026
+to +0.075 ns and hold at the fast corner from +0.002 to +0.015 ns, with no
+endpoint violating in any mode. The partition's first round on that layout
+moved 130 cells, routed 153 nets again, straightened no detour and passed its
+closing check with setup at +0.106 ns and hold at +0.000 ns.
 
 Fill
 ----

@@ -145,8 +145,9 @@ proc before_global_route {} {
   puts "placed $count diodes at the partitions' pins"
 }
 
-# No full reroute after repair at the top: it took over 20 minutes in global routing alone (run
-# top-3). The ECO round repairs the extracted layout and routes again only the nets it touched.
+# No repair after routing at the top: when that stage still routed every net again, it took over 20
+# minutes in global routing alone (run top-3). The ECO round repairs the extracted layout and routes
+# again only the nets it touched.
 set eco_repair 0
 set eco_round_repair 1
 # With every cell legalised again, the round moved unchanged cells by up to 220 um, and the nets on

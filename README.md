@@ -79,7 +79,7 @@ count against its estimate (within its ceiling).
 
 The fill is drawn into the database before the final extraction, which counts
 it as grounded metal; sign-off's own extraction sees no fill, so flat timing is
-the check of timing with fill. The ECO rounds repair setup on an extraction
+the check of timing with fill. Both ECO stages repair setup on an extraction
 with fill and hold on one without. The top's first ECO round trims its port
 delay chains on the extraction until the partitions' registers meet the top's.
 
