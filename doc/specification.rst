@@ -758,7 +758,11 @@ antennas ended clean, and setup at the slow corner with fill went from +0.026
 to +0.075 ns and hold at the fast corner from +0.002 to +0.015 ns, with no
 endpoint violating in any mode. The partition's first round on that layout
 moved 130 cells, routed 153 nets again, straightened no detour and passed its
-closing check with setup at +0.106 ns and hold at +0.000 ns.
+closing check with setup at +0.106 ns and hold at +0.000 ns. The top's first
+round on a copy of run top-24's input straightened one net, touched the same
+147 nets as in that run and passed its closing check, with setup at the slow
+corner from -0.124 to +0.190 ns and hold from -0.063 to +0.069 ns (slow) and
+from -0.029 to +0.030 ns (fast), as in run top-24.
 
 Fill
 ----
