@@ -295,12 +295,11 @@ proc remove_crossing_hold_buffers {} {
   list $removed $kept
 }
 
-# hold buffers on the crossing nets that a hold repair added, noted after each repair_timing -hold
-proc note_crossing_hold_repair {kept command code result operation} {
-  if {[lsearch -exact $command -hold] < 0} return
+# hold buffers on the crossing nets that the round's hold repairs added after the removal
+proc note_crossing_hold_repair {kept} {
   set added 0
   foreach name [dict keys [crossing_hold_buffers]] {
     if {$name ni $kept} { incr added }
   }
-  note "hold buffers on the crossing nets after $command: $added added since the removal"
+  note "hold buffers on the crossing nets after the hold repair: $added added since the removal"
 }

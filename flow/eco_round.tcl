@@ -399,7 +399,6 @@ if {$pass == 1 && [info exists eco_round_crossing_trim]} {
   foreach line [trim_crossing_delay {*}$eco_round_crossing_trim] { note $line }
   lassign [remove_crossing_hold_buffers] stale_removed stale_kept
   note "hold buffers on the crossing nets from earlier repairs: [llength $stale_removed] removed, [llength $stale_kept] kept"
-  trace add execution repair_timing leave [list note_crossing_hold_repair $stale_kept]
 }
 note "macro pins buffered: [buffer_macro_pins]"
 # a level may keep only the hold repair here, which adds short local nets alone
@@ -422,6 +421,7 @@ foreach mode $eco_round_hold_modes {
   repair_timing -hold -hold_margin 0.03
   report [list report_worst_slack -min -digits 3]
 }
+if {[info exists stale_kept]} { note_crossing_hold_repair $stale_kept }
 # and may repair slew and capacitance again on the nets that the hold buffers drive, where it added
 # any. After a round's repairs, repair_design builds its trees from the global routes that the round
 # restored from the guides, and one of those stopped it on a net that no repair had touched (RSZ-0074,
@@ -915,6 +915,7 @@ proc after_route_fixup {spef bare_spef hold drivers} {
       read_mode_constraints $mode
       repair_timing -hold -hold_margin 0.03
     }
+    if {[info exists ::stale_kept]} { note_crossing_hold_repair $::stale_kept }
   }
   # the new cells find sites in decap cleared further round them, as in the round itself
   set failed 1
