@@ -19,7 +19,7 @@ PARTITION_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fas
 HANDOFF_VIEWS = $(PARTITION_VIEWS)
 TOP_VIEWS = $(BUILD)/bf_top/bf_top.lef $(foreach corner,slow typical fast,$(BUILD)/bf_top/bf_top_$(corner).lib)
 
-.PHONY: all bf_part bf_top abstract handoff images signoff signoff-bf_part signoff-bf_top own-checks flat-timing checklist check-views scan-shift reset-x bist-macros kit-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
+.PHONY: all bf_part bf_top abstract handoff images signoff signoff-bf_part signoff-bf_top own-checks flat-timing checklist spine-tracks check-views scan-shift reset-x bist-macros kit-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -278,6 +278,11 @@ checklist: $(BUILD)/bf_part/final.odb $(BUILD)/bf_top/final.odb $(HANDOFF_VIEWS)
 	    $(OPENROAD) scripts/checklist.tcl || status=1; \
 	done; exit $$status
 
+# free north-south tracks in the top's spine at the final route
+spine-tracks: $(BUILD)/bf_top/final.odb
+	LEVEL=bf_top DATABASE=$(BUILD)/bf_top/final.odb BUILD_DIR=$(BUILD)/bf_top \
+	  $(RUN) $(BUILD)/checks/spine_tracks.log $(OPENROAD) scripts/spine_tracks.tcl
+
 # each level's timing models against its own timing at the ports, one session per level and corner
 check-views: $(foreach level,bf_part bf_top,$(BUILD)/$(level)/final.v \
     $(foreach view,final.spef final_slow.spef final_fast.spef,$(BUILD)/$(level)/$(view))) \
@@ -305,7 +310,7 @@ kit-macros: $(BUILD)/bf_part/final.gds $(BUILD)/bf_top/final.gds
 
 own-checks:
 	status=0; \
-	for check in check-floorplan scan-shift reset-x bist-macros flat-timing checklist check-views kit-macros; do \
+	for check in check-floorplan scan-shift reset-x bist-macros flat-timing checklist spine-tracks check-views kit-macros; do \
 	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 
