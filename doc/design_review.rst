@@ -137,7 +137,7 @@ goals were fixed. These are its findings.
      - A spine of 200 to 270 um carries about 440 nets at its busiest cut, 0.38 to 0.52 nets a raw north-south track, against 0.32 for the spine that routed and 0.39 for one that overflowed.
      - blocks routing
      - The spine holds most of the top's logic, so it can be as wide as its tracks need and still be full. Its width is 421 nets over 0.36 of the raw tracks (288.48 um).
-     - the top's global route (run top-10: overflow 0; the cut between the partition rows carries 684 nets, 285 on Metal2 and 410 on Metal4; run top-11: with the layer adjustments of the 400 um spine, 420 nets were sent round the partitions; run top-13 with less held back: overflow 0, routed clean)
+     - the top's global route (run top-10: overflow 0; the cut between the partition rows carries 684 nets, 285 on Metal2 and 410 on Metal4; run top-11: with the layer adjustments of the 400 um spine, 420 nets were sent round the partitions; run top-13 with less held back: overflow 0, routed clean), and ``make spine-tracks`` on the final route (run top-24, read in run spine-1: 139 Metal4 and 279 Metal2 tracks of 602 free between 700 and 800 um, of which 2 and 3 over the whole band)
    * - S4
      - A 270 um spine over an 8-row strip is 3,511 x 1,988 um, 1.77:1, outside the band of 1.44 to 1.76.
      - costs a target

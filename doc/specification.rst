@@ -399,8 +399,9 @@ and holds most of the top: the register file, the BIST controller, the
 sequencer and configuration, the sample input at its foot, and a fenced row
 adder beside each partition row's pin window. The strip holds what must stand
 at the pixel banks' pins and at the ports: the compound logic with its head sum
-registers, the tile output and the port registers. The final adder is not
-placed by hand. Each pixel bank registers the final sum at its pins, so the sum
+registers, the tile output and the port registers. The final sum's registers
+are fenced just north of the south row adder, beside the final adder's gates
+(run top-19). Each pixel bank registers the final sum at its pins, so the sum
 has a cycle to reach the farthest bank.
 
 The spine's width follows from its busiest cut, below the south partition
@@ -417,6 +418,47 @@ of them, and the strip gets the rest across the whole width, 23 rows. The
 placer keeps the strip's logic at the pixel banks' pins and the ports, so the
 strip places denser than the spine (54.7% and 50.4%, run top-24). The floorplan stage computes both from
 the netlist and the partition's abstract and reports them.
+
+The spine routes without overflow at global route (run top-24), but it is
+busiest inside the south row's pin window, at the north edge of the two
+fences, not below the row. All 256 ``ld_data`` nets run north-south through
+that window to the north row, beside the top's own logic.
+``make spine-tracks`` reports the tracks of the final route that no wire, via
+or supply shape takes, per 100 um of the spine's height, and the buses that take
+the rest. It fails if it finds no spine between two partition columns, no
+strip top or no routed wires.
+
+.. list-table:: Spine tracks at the final route, 602 a layer (run top-24, read in run spine-1)
+   :header-rows: 1
+
+   * - Height (um)
+     - Metal2 free
+     - Metal4 free
+     - Metal4 taken by ``ld_data``
+     - Metal4 taken by the top's logic
+   * - 300 to 400
+     - 361
+     - 303
+     - 110
+     - 125
+   * - 700 to 800
+     - 279
+     - 139
+     - 228
+     - 166
+   * - 1,100 to 1,200
+     - 310
+     - 163
+     - 209
+     - 149
+   * - 1,500 to 1,600
+     - 377
+     - 346
+     - 118
+     - 78
+
+Free tracks are the mean over the band's height. Between 600 and 1,200 um only
+0 to 8 Metal2 tracks and 2 to 16 Metal4 tracks stay free over a whole band.
 
 A partition is 1,600.32 x 820.26 um. Banks 0 and 1 sit along its north edge in
 R0 with pins facing south, banks 2 and 3 along its south edge in MX with pins
@@ -674,7 +716,17 @@ guide on every layer (run release-1.1: three nets of about 5 mm for a few
 hundred micrometres, and -4.576 ns). A tree over a few pins is about as long as
 its box's half perimeter; at three times and 500 um, a gate's net of about
 1.7 mm over a 450 um box had been left, and the BIST controller's paths failed
-by up to 1.395 ns (run top-22). In the rounds that size drivers, a gate over
+by up to 1.395 ns (run top-22). The detours come from the incremental global route's view
+of the routed spine. It counts every routed wire and via as a blockage of its
+track across a whole gcell, and it keeps back the global route's shares of
+Metal2 to Metal5 once more, because they stay in the database's layers from
+the global route stage on. Over the fences' north edge that view leaves 3
+free tracks across the spine on Metal2 and Metal4, where the round's input
+has 40 clear, so a net that crosses the south row's height goes round
+``u_part0``.
+Repeated on the second round's input of run top-24, the round's route sent 22
+of its 51 nets over the detour test, 11 with the shares set to 0, and a global
+route of the whole netlist without its wires none (run spine-1). In the rounds that size drivers, a gate over
 its load or slew limit that the kit makes in no larger drive gets an
 sg13g2_buf_4 at its output, which takes its load (an sg13g2_o21ai_1 had driven
 0.38 pF at 5.65 ns, run top-22). The router's own antenna repair is not used on the routed top,

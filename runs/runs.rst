@@ -572,3 +572,6 @@ Records:
   hold, the router's std::length_error on a straightened net's uncut guides
   between layers) fixed; whole sign-off passes but for the record, which was
   renewed; own checks pass.
+* ``spine-1``: the spine's free Metal2 and Metal4 tracks and the buses that
+  take them on top-24's final route, and the cause of the ECO rounds' detours
+  in their incremental global route; three trials at global route.

@@ -149,6 +149,6 @@ layout, floorplan and scan-chain checks, and `signoff run --early` on both
 levels. `.ci/run` calls it.
 `make signoff` rebuilds every level to GDS, runs the whole sign-off at both
 levels and the project's own checks (`make own-checks`: floorplan at placement,
-scan shift, four-state reset, BIST per macro, flat timing, checklist, the kit's
-SRAM layouts). It takes hours and runs outside
+scan shift, four-state reset, BIST per macro, flat timing, checklist, the
+spine's free tracks, the kit's SRAM layouts). It takes hours and runs outside
 CI. `make handoff` builds the hand-off views that the integration notes list.
