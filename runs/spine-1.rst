@@ -152,6 +152,14 @@ die's west margin and back east through the gap between the partition rows
      - 0 (no overflow)
      - 0
 
+The second round itself was then run on a copy of its input with the four
+shares set to 0 once its database was open, a line added to the copy of
+``flow/eco_round.tcl`` only. It straightened 13 detours (54.2 mm of guides)
+against top-24's 18 (71.3 mm) and ended as top-24's round did: no routing or
+antenna violation, setup +0.190 ns and hold +0.032 ns after the round, no new
+violating endpoint and no pin over its load or slew limit, in 2,364 s on 4
+threads.
+
 50 of the same nets (one does not exist before the first round), given a
 diode each and routed again on the first detailed route, gave 17 detours (80.5 mm) incrementally and 12 (44.1 mm) with the shares set
 to 0.
@@ -193,6 +201,7 @@ A smaller Metal2 share moves 9 to 30 tracks a band from Metal4 to Metal2 on the
 detailed route and leaves the total as it was, so the round's reroute detours
 as before.
 
-Not done: the first round's reroute, which follows the timing repair, was not
+Not done: the first round, whose reroute follows the timing repair, was not
 repeated; the nets routed from the whole netlist's global route were not
-detail-routed.
+detail-routed; no trial moved logic out of the pin window or changed the
+floorplan.
