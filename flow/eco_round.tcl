@@ -197,6 +197,10 @@ read_flow_constraints
 set_layer_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
+# The incremental global route counts the routed wires as blockages and would keep the stage's shares
+# back again on top of them, which closed the spine at the south partition row's pins and sent nets
+# round a partition (run spine-1: 18 detours straightened in top-24's second round, 13 with no share).
+foreach layer {Metal2 Metal3 Metal4 Metal5} { set_global_routing_layer_adjustment $layer 0.0 }
 
 # gates over the antenna ratio on the routes as they stand, in the rounds that a level gives diodes
 if {![info exists eco_round_diode_passes]} { set eco_round_diode_passes {} }
