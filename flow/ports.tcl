@@ -1,5 +1,5 @@
 # Every signal port gets a buffer of its own beside its pin, unless a buffer or delay cell alone
-# already meets it
+# already meets it there
 proc buffer_ports_alone {buffer clock_ports} {
   set block [ord::get_db_block]
   set count 0
@@ -13,17 +13,25 @@ proc buffer_ports_alone {buffer clock_ports} {
       set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
       if {$cell ne "" && [get_property $cell is_buffer]} { lappend buffers $iterm }
     }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [ord::dbu_to_microns $pin_x]
+    set y [ord::dbu_to_microns $pin_y]
+    # a lone buffer counts only beside the pin: repair had left one 1,050 um from scan_out[0]
+    set near 0
+    if {[llength $buffers] == 1} {
+      lassign [[lindex $buffers 0] getAvgXY] found buffer_x buffer_y
+      set near [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y) <= [ord::microns_to_dbu 25.0]}]
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      if {![llength $loads] || ([llength $loads] == 1 && [llength $buffers] == 1)} continue
+      if {![llength $loads] || ([llength $loads] == 1 && $near)} continue
       set where [list -load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
     } else {
       if {![llength $drivers] || [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
-      if {[llength $buffers] == 1 && ![llength $loads]} continue
+      if {$near && ![llength $loads]} continue
       set where [list -net [get_nets [$net getName]]]
     }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell $buffer {*}$where -location [list $x $y] -buffer_name port_buffer_$count \
       -net_name port_net_$count
     if {[$bterm getIoType] eq "OUTPUT"} { move_internal_loads $bterm }
