@@ -712,9 +712,10 @@ Ports and repair
 ----------------
 
 Every signal port has a buffer of its own beside its pin (sg13g2_buf_4, placed
-before global routing) unless a buffer or delay cell alone already meets it. At
-the top that cell must also stand within 25 um of the pin, or the port gets a
-buffer at its pin ahead of it. An output port's buffer drives the port alone.
+before global routing) unless a buffer or delay cell alone already meets it
+within 25 um of the pin. Further away, the port gets a buffer at its pin ahead
+of that cell (a placement repair buffer had driven the partition's
+``scan_out[0]`` from 1,050 um, run partition-10). An output port's buffer drives the port alone.
 Inserted on the port's net, the buffer would also take the register's other
 loads (scan inputs and the output register's hold loop, up to 988 um away at
 ``pix_data[35]``, run top-20), so those go back to the buffer's input and the
