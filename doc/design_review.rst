@@ -249,3 +249,60 @@ no run of its own. Ten findings followed.
      - costs margin
      - Earliest and latest delays, derated check arcs and slew-indexed tables where the writer allows, compared with the partition under the top's derates and driven inputs. Flat timing stays the gate for the crossing.
      - ``scripts/check_views.tcl`` (run views-1)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 and the development runs after it were read as a chip team reads
+a block before taking it, with the next expected job in mind: a functional
+change made in metal alone on the released layout. Eight findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The partition's ECO stage took out and refilled every decap cell on a failed legalisation with a printed line only, and routed every signal net again. The closing check of both ECO stages failed only on endpoints that did not violate at the stage's input, so an endpoint at -0.8 ns that ended at -4 ns passed, and it timed ``func`` and ``shift`` only.
+     - risk to the layout
+     - Both stages fail on a decap refill and above 500 moved cells unless the level allows it. The partition's stage routes again only the nets that its repair changed, since it extracts in sessions of its own. Each stage times ``func``, ``shift`` and ``bist`` at both corners before and after, each mode in a session of its own with setup on the extraction with fill and hold on the one without, tabulates worst and total negative slack, and fails on a new violating endpoint or a violating one that loses more than 20 ps.
+     - each guard failed once on a copy (specification, section on ECO safeguards: 115 moved cells against a bound of 0, a decap refill, a new violation at ``u_delay/ring[0][190]_reg/D``, a loss from -0.083 to -0.521 ns, a detour above a bound of 0); the partition's stage routed again the 160 nets that its repair touched, where it had routed all 24,162 (runs partition-11 and partition-10), and both top rounds passed their tables in every mode and corner (run top-25)
+   * - J2
+     - The crossing was judged on the difference of two means over all crossing registers, where the load bus and the configuration registers dominate, the trim stepped by one delay buffer (0.14 ns), and 37 hold buffers placed before the trim stayed on the crossing nets.
+     - costs margin
+     - Flat timing reports every crossing path's clock skew (capture less launch, common path credited) at both corners, with ``ps_*`` and ``ld_*`` apart, and the worst setup and hold slack of the ``ps_*`` paths. The trim's last step gives the chain's buffer at the tree another master where the crossing stays more than half a step from zero. The hold buffers on the crossing nets are taken out after the trim, and the round's hold repair adds back only what fails.
+     - ``scripts/crossing_skew.tcl`` in flat timing (run top-25); the first round of run top-25: two buffers off ``clk`` and the last one sized up to sg13g2_buf_8, worst crossing predicted 0.060 ns, 79 stale hold buffers out and none added back
+   * - J3
+     - The spine's Metal2 and Metal4 showed full on the congestion maps, and the ECO rounds' incremental global route sent nets on detours of about 5 mm, which the round straightened by rewriting their guides (18 in run top-24) without a traced cause.
+     - risk to every later change
+     - The detours came from the rounds' incremental global route, which counts the routed wires as blockages and kept the global route's shares back again on top of them, closing the spine at the south partition row's pins. The rounds keep no share back. The straightening stays as a fallback that each round counts and reports and that fails above 20 nets. ``scripts/spine_tracks.tcl`` reports the spine's free Metal2 and Metal4 tracks per 100 um and the buses that take them. The spine itself stays full where the 256-bit load bus passes the south row's pins, since its width was set for the cut below that row.
+     - run spine-1 (cause, trials at global route); run top-25: one net straightened in the first round and none in the second (18 at run top-24); ``make spine-tracks`` on the final route of run top-25: Metal4 139 free tracks of 602 at 700 to 800 um, ``ld_data`` 223 of them taken
+   * - J4
+     - The spare groups held no flop and no tie-high, and about one cell of each type, so a change that adds a state bit or needs two multiplexers in one place could not be made in metal.
+     - blocks the next job
+     - Each group holds a flop of the design's scan type on the clock port's tree (``aclk`` as well in the fewest top groups that reach the ``aclk`` registers), a tie-high and a tie-low cell, and two or more of each logic type, on a lattice checked to 147 um of each point. The checklist gives each type's count and farthest distance, checks the flops' clock and held inputs, and accepts 1.8 to 2.3% of the level's cell area, since the reach and the minimum contents set a floor near 2.2% at the top.
+     - the checklist on runs partition-10 (26 groups, 1.89%, every type within 139.5 um) and top-25
+   * - J5
+     - Release 1.1's I/O strip placed at 55.6% against 52% with 3 points either side, and main's fix was built only in a development run. The partition's rows in the sign-off record still hold partition-6's figures on the older library (setup 0.459 ns). The run table gave 12,531 cells for release 1.1's first build, and "82,374 over all levels" was not explained.
+     - blocks sign-off
+     - The first build's count is corrected to 12,523, and 82,374 is sign-off's count of logic cells over all levels (4 x 17,632 + 11,846, cells after synthesis less buffers and ties). The strip gets 23 rows. A release built by one ``make signoff`` from an empty build renews both levels' records.
+     - floorplan check on runs top-24 and top-25 (strip 54.3%, spine 50.7%, band 54.8%, pass); open until the release build of the current commit
+   * - J6
+     - Every mode's constraints source the sign-off's own Tcl for ``at_mean_arrival``, which the chip team will not have.
+     - blocks the hand-off
+     - ``make handoff`` writes each mode's constraints for each corner with the reference resolved to the register that the helper chose there, and reads each back in a plain OpenSTA session with the level's views and parasitics, failing on a port slack that moves by more than 1 ps.
+     - ``scripts/handoff.sh`` (run top-24: 18 modes and corners, every port slack equal; a wrong reference register fails)
+   * - J7
+     - Flat timing read hold with grounded fill only, the wrong bound for hold.
+     - costs margin
+     - The final stage also extracts without fill, and flat timing reads setup with fill and hold both with and without it in every mode and corner.
+     - ``scripts/flat_timing.sh`` (run top-24: hold +0.040 ns with fill and +0.032 ns without at the fast corner; run top-25: +0.023 ns and +0.010 ns)
+   * - J8
+     - 80 of the top's 131 output port buffers and 48 of the partition's 52 also drove internal loads, up to 988 um away.
+     - costs margin
+     - Each output port's buffer drives the port alone, the internal loads moved to its input. A lone buffer counts as the port's own only within 25 um of the pin. The checklist fails an output whose driver has another load or stands more than 100 um away.
+     - the checklist (run partition-10: 51 of 52, ``scan_out[0]`` driven from 1,262 um by a placement repair buffer, fixed in run partition-11; run top-25)

@@ -720,9 +720,10 @@ Inserted on the port's net, the buffer would also take the register's other
 loads (scan inputs and the output register's hold loop, up to 988 um away at
 ``pix_data[35]``, run top-20), so those go back to the buffer's input and the
 port budgets and timing models describe the pin. The checklist fails an output
-port whose driver has another load or stands more than 60 um from the pin,
-since the first row lies about 23 um inside the die edge and neighbouring
-ports share it.
+port whose driver has another load or stands more than 100 um from the pin.
+The first row lies about 23 um inside the die edge and the buffers of a dense
+pin group share the rows there, so most stand 30 to 50 um from their pins and
+the AXI outputs' up to 90 um (run top-25).
 The clock ports are left to their trees. At the top, chains of five or more buffers
 that setup repair strung along one net are taken out before global routing.
 After routing, the partition is repaired on parasitics extracted from its

@@ -892,7 +892,7 @@ proc closing_timing {try} {
 # before it). Drivers that the round's own diodes and routing put over their load or slew limit are
 # sized up the same way, in the rounds that size drivers (run top-20: a sg13g2_buf_2 at 971 fF
 # against 600 once its two new diodes were routed).
-proc after_route_fixup {spef bare_spef hold drivers} {
+proc after_route_fixup {spef bare_spef setup hold drivers} {
   global build_dir round_name route_end_iteration filler_cells eco_round_hold_modes
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -911,6 +911,10 @@ proc after_route_fixup {spef bare_spef hold drivers} {
   if {$drivers} {
     read_corner_spefs $spef
     set sized [size_up_drivers]
+  }
+  if {$setup} {
+    read_corner_spefs $spef
+    repair_timing -setup -skip_last_gasp -setup_margin 0.05
   }
   if {$hold} {
     read_corner_spefs $bare_spef
@@ -972,13 +976,18 @@ proc electrical_violations {spef} {
 }
 
 set after_spef $build_dir/reports/${round_name}_after.spef
+# Endpoints that the round's own routing leaves violating are repaired once more on the extraction
+# after it, with every other cell locked: a partition round whose repair ended at +0.009 ns left one
+# setup endpoint at -0.025 ns after routing (run partition-11).
 set failures [closing_timing 1]
-set hold_only [expr {[llength $failures] && [llength [lsearch -all -index 3 -exact $failures setup]] == 0}]
+set setup_failed [expr {[llength [lsearch -all -index 3 -exact $failures setup]] > 0}]
+set hold_failed [expr {[llength [lsearch -all -index 3 -exact $failures hold]] > 0}]
 set sizing [expr {$pass in $eco_round_driver_passes}]
 set electrical [electrical_violations $after_spef]
 note "pins over their load or slew limit after the round (1): $electrical"
-if {$hold_only || ($sizing && $electrical)} {
-  after_route_fixup $after_spef $build_dir/reports/${round_name}_after_bare.spef $hold_only [expr {$sizing && $electrical}]
+if {$setup_failed || $hold_failed || ($sizing && $electrical)} {
+  after_route_fixup $after_spef $build_dir/reports/${round_name}_after_bare.spef $setup_failed $hold_failed \
+    [expr {$sizing && $electrical}]
   # the nets routed again can break the antenna ratio anew (run top-21: u_part1/cfg_data[7] at 430
   # against 200 after its driver was sized), and get diodes as in the round
   set report $build_dir/reports/${round_name}_antenna.rpt
