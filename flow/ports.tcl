@@ -29,6 +29,12 @@ proc buffer_ports_alone {buffer clock_ports} {
       set where [list -load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
     } else {
       if {![llength $drivers] || [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
+      # outputs of one signal (three AXI read data bits at the top) get a buffer each
+      if {[llength [$net getBTerms]] > 1} {
+        split_port $bterm $buffer $pin_x $pin_y port_buffer_$count
+        incr count
+        continue
+      }
       if {$near && ![llength $loads]} continue
       set where [list -net [get_nets [$net getName]]]
     }
@@ -56,4 +62,17 @@ proc move_internal_loads {bterm} {
     $iterm disconnect
     $iterm connect $input
   }
+}
+
+proc split_port {bterm buffer x y name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set port_net [expr {[$block findNet [$bterm getName]] eq "NULL" ? [odb::dbNet_create $block [$bterm getName]] : [odb::dbNet_create $block ${name}_port]}]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $port_net
 }

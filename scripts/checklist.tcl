@@ -309,12 +309,13 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  # constant outputs keep their tie cells, which may hold several ports
+  if {[llength $drivers] == 1 && [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
   if {[llength $drivers] != 1 || [llength $loads] || [llength [$net getBTerms]] != 1} {
-    lappend shared "[$bterm getName] ([llength $loads] loads)"
+    lappend shared "[$bterm getName] ([llength $loads] loads, [llength [$net getBTerms]] ports)"
     continue
   }
   set driver [[lindex $drivers 0] getInst]
-  if {[string match sg13g2_tie* [[$driver getMaster] getName]]} continue
   lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px0 py0 px1 py1
   lassign [box_um [$driver getBBox]] x0 y0 x1 y1
   set distance [expr {abs(($x0 + $x1 - $px0 - $px1) / 2) + abs(($y0 + $y1 - $py0 - $py1) / 2)}]
