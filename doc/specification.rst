@@ -612,7 +612,13 @@ slow corner against the extraction (run top-20: the partitions' registers
 round therefore measures the crossing again on its own extraction and takes
 buffers off the port end of the ``clk`` chain while that brings the worst
 partition nearer zero at both corners, and takes off the ``aclk`` chain as many
-as keep ``aclk`` with ``clk``.
+as keep ``aclk`` with ``clk``. Where the crossing then stays more than half a
+buffer's step from zero, the chain's buffer at the tree is given the master
+(a larger buffer or a delay cell) whose measured shift at both corners brings
+it nearest (run top-25: sg13g2_buf_8, worst crossing predicted 0.060 ns). The
+hold buffers that earlier repairs placed on the crossing nets are then taken
+out, and the round's hold repair adds back only those that hold still needs
+(run top-25: 79 out, none back).
 The crossing registers are the top registers that reach a partition's
 functional pins (``ld_*``, ``ps_*``, ``cmd_*``, ``cfg_*``, ``bist_*`` and
 ``win_ovf``) through buffers and inverters. The later mean arrival at the top
@@ -837,7 +843,16 @@ straightens over all its global routes and reports them with the length of
 their guides beyond their boxes' half perimeter, in a line of the form
 ``detours straightened in the round: N nets, L um of guides beyond their
 boxes (limit M nets)``. Run top-24 straightened one net in its first round and
-18 in its second, and run top-23 20 in its second.
+18 in its second, and run top-23 20 in its second. The rounds' incremental
+global route now keeps no share of any layer back, since it already counts the
+routed wires as blockages (run spine-1), and run top-25 straightened one net
+in its first round and none in its second.
+
+When a round's first closing check finds endpoints that its own routing left
+violating, the round repairs setup on the extraction with fill and hold on the
+one without, with every unchanged cell locked, routes the touched nets again
+and judges the second check (run partition-11: one setup endpoint at
+-0.025 ns, then +0.082 ns after six nets were routed again).
 
 Each safeguard was seen to fail once on a copy, run with four threads.
 

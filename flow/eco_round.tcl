@@ -630,6 +630,7 @@ if {$round_diodes} {
 # the level's limit of moved cells, and on a refill, unless the level allows it.
 if {![info exists eco_round_move_limit]} { set eco_round_move_limit 500 }
 if {![info exists eco_round_allow_refill]} { set eco_round_allow_refill 0 }
+if {![info exists eco_round_allow_antenna]} { set eco_round_allow_antenna 0 }
 set decap_locked 0
 set decap_cleared 0
 set decap_refilled 0
@@ -856,6 +857,57 @@ proc diode_round {prefix report} {
   note "antenna diodes placed in $prefix: $count for [llength $pins] pins"
   return [check_antennas -report_file $report]
 }
+# A gate that diodes leave over the ratio gets an sg13g2_buf_4 at its pin, whose gate, three times a
+# delay cell's, takes the long wire: a hold buffer's input stayed at a cumulative ratio of 233 on Metal2
+# against 200 after four diodes (run top-25). The new cells find sites in decap cleared round them.
+proc antenna_buffer_round {prefix report} {
+  global build_dir route_end_iteration round_name
+  set block [ord::get_db_block]
+  set pins [antenna_pins $report]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  set nets {}
+  set count 0
+  foreach pin $pins {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such instance" }
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lappend nets [[$iterm getNet] getName] ${prefix}_net_$count
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/$pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${prefix}_buffer_$count \
+      -net_name ${prefix}_net_$count
+    incr count
+  }
+  set failed 1
+  foreach margin {0.0 5.0 20.0 60.0} {
+    clear_decap_under_changes $cells $margin
+    set locked [lock_unchanged $cells]
+    set failed [catch {detailed_placement} message]
+    foreach name $locked {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    }
+    if {!$failed} break
+  }
+  if {$failed} { error "$round_name: the antenna buffers found no sites" }
+  global_connect
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  split_long_guides 20
+  detailed_route -output_drc $build_dir/reports/${round_name}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  note "antenna buffers placed in $prefix: $count for [llength $pins] pins"
+  return [check_antennas -report_file $report]
+}
 if {![info exists eco_round_diode_rounds]} { set eco_round_diode_rounds 0 }
 # In a round without diodes of its own, gates that the router's repair leaves over the ratio get them
 # all the same, in up to the level's number of further rounds (run partition-8: one gate left at a
@@ -864,6 +916,11 @@ if {![info exists eco_round_leftover_diode_rounds]} { set eco_round_leftover_dio
 if {!$round_diodes} { set eco_round_diode_rounds [expr {$eco_round_leftover_diode_rounds + 1}] }
 for {set round 1} {$violations > 0 && $round < $eco_round_diode_rounds} {incr round} {
   set violations [diode_round ${round_name}_$round $build_dir/reports/${round_name}_antenna.rpt]
+}
+# a round that gives no diodes leaves its gates to the level's next round
+set clears_antennas [expr {$eco_round_diode_rounds > 1}]
+if {$violations > 0 && $clears_antennas} {
+  set violations [antenna_buffer_round ${round_name}_antenna $build_dir/reports/${round_name}_antenna.rpt]
 }
 
 filler_placement -prefix FILLER_ $filler_cells
@@ -996,6 +1053,7 @@ if {$setup_failed || $hold_failed || ($sizing && $electrical)} {
   for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
     set violations [diode_round ${round_name}_repair_$round $report]
   }
+  if {$violations > 0 && $clears_antennas} { set violations [antenna_buffer_round ${round_name}_repair_antenna $report] }
   if {$round > 1} { note "antenna violations after the repair's diodes: $violations" }
   filler_placement -prefix FILLER_ $filler_cells
   global_connect
@@ -1004,6 +1062,12 @@ if {$setup_failed || $hold_failed || ($sizing && $electrical)} {
 }
 if {[llength $failures]} {
   error "$round_name: [llength $failures] endpoints violate anew or lost more than $eco_slack_loss ns"
+}
+# a gate left over the antenna ratio stops the round, which had passed one on to sign-off (run top-25)
+set violations [check_antennas -report_file $build_dir/reports/${round_name}_antenna_after.rpt]
+note "antenna violations at the end of the round: $violations"
+if {$violations > 0 && $clears_antennas && !$eco_round_allow_antenna} {
+  error "$round_name: $violations nets over the antenna ratio at the end of the round"
 }
 
 save_checkpoint $round_output

@@ -475,6 +475,36 @@ on its own extraction, and hold is the worst over both corners.
      - 0
      - 12,523
      - 3,529.44 x 2,048.76
+   * - ``partition-10``
+     - bf_part
+     - spares with flops, lone output buffers; whole sign-off: every check but the record passed
+     - +0.264
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - 18,419
+     - 1,600.32 x 820.26
+   * - ``partition-11``
+     - bf_part
+     - partition-10 from global route with the new ECO stage; its round failed on a new setup violation, then passed with setup repaired after its routing
+     - +0.082 (round's extraction with fill)
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 18,419
+     - 1,600.32 x 820.26
+   * - ``top-25``
+     - bf_top
+     - spares with flops on clk and aclk, lone output buffers, the rounds' new guards and trim; whole sign-off
+     - TOP25_SETUP
+     - 0.000
+     - TOP25_HOLD
+     - 0
+     - 0
+     - 12,523
+     - 3,529.44 x 2,048.76
 
 Records:
 
@@ -575,3 +605,13 @@ Records:
 * ``spine-1``: the spine's free Metal2 and Metal4 tracks and the buses that
   take them on top-24's final route, and the cause of the ECO rounds' detours
   in their incremental global route; three trials at global route.
+* ``partition-10``: the partition with spare groups that hold flops on the
+  tree, both ties and two of each logic type, and output buffers that drive
+  their ports alone; the checklist found ``scan_out[0]`` driven by a repair
+  buffer 1,262 um away. ``partition-11``: the same placement from global route
+  with the new ECO stage, which routed again only the 160 nets it touched; the
+  round after it failed on a setup endpoint that its routing left at -0.025 ns,
+  and passed once it repaired setup after its routing as it did hold.
+* ``top-25``: the top on partition-10's views with the new spares, lone output
+  buffers, the rounds' guards, finer trim and no global-route shares; 79 stale
+  crossing hold buffers out and none back, no detour in the second round.

@@ -32,12 +32,12 @@ signed off on the flow platform's older copy of the library.
 | outline, bf_part | at most 1,335,000 um2 | 1,600.32 x 820.26 um, 1,312,678 um2 | release-1.1 (goals) |
 | outline, bf_top | about 1.6:1 (1.44 to 1.76), long edge south, at most 7,250,000 um2 | 3,529.44 x 2,044.98 um, 7,217,634 um2, 1.73:1; with 23 strip rows 3,529.44 x 2,048.76 um, 7,230,975 um2, 1.72:1 | release-1.1 and top-24 (goals) |
 | partition utilization | 53% | band 54.8% at placement (scripts/check_floorplan.tcl) | release-1.1 (check_floorplan) |
-| top utilization | 52% in each region, within 3 points | release 1.1: spine 51.2%, I/O strip 55.6% at placement, over by 0.6 points (22 strip rows); with 23 rows: spine 50.4%, strip 54.7% | release-1.1 and top-24 (check_floorplan) |
+| top utilization | 52% in each region, within 3 points | release 1.1: spine 51.2%, I/O strip 55.6% at placement, over by 0.6 points (22 strip rows); with 23 rows: spine 50.4% and 50.7%, strip 54.7% and 54.3% | release-1.1, top-24 and top-25 (check_floorplan) |
 | coverage | 90% of lines and branches | bf_part 99.6% and 98.6%, bf_top 99.3% and 98.8% | release-1.1 |
 | mutants | 85% of all, 70% of control | with both benches bf_part 93.3% and 85.0%, bf_top 93.3% and 100%; the own bench alone, which binds at a release, 86.7% and 85.0%, 93.3% and 95.0% | release-1.1 |
 | IR drop at beamforming power | 0.64% partition, 0.96% top | bf_part 0.031%; bf_top 0.861% VDD and 0.919% VSS with each partition at its own 64.18 mW (0.698% and 0.678% at release-1, whose pixel banks were fed from Metal5) | release-1.1, release-1 |
 | power at beamforming | reported | bf_part 64.18 mW; bf_top 291.10 mW, of which its four partitions 4 x 64.18 mW | release-1.1 |
-| spare cells | about 2%, within 150 um of every cell | bf_part 1.96%, 138.2 um; bf_top 2.04%, 142.2 um (share of the level's logic and spare cell area) | release-1.1 (checklist) |
+| spare cells | about 2%, within 150 um of every cell, flops on the tree, both ties, two of each logic type | release 1.1 (no flop, one tie): bf_part 1.96%, bf_top 2.04%; current groups: bf_part 1.89%, every type within 139.5 um; bf_top 2.20%, every type within 147.8 um, `aclk` flops within 143.9 um of the `aclk` registers | release-1.1, partition-10 and top-25 (checklist) |
 | decap | at least half of the free row area | bf_part 71.1%, bf_top 60.4% | release-1.1 (checklist) |
 | antenna | no net over the ratio | 0 at both levels | release-1.1 |
 | electrical | Liberty's slew, capacitance and fanout | clean at both levels | release-1.1 |
@@ -47,7 +47,7 @@ signed off on the flow platform's older copy of the library.
 | BIST on the final netlist | every macro passes | all 20 pass on the final netlists; with faults in u_part2 and pixel bank 1 it reads 0x00020f00 and names those five macros | release-1.1 (bist_macros.py) |
 | four-state reset | no control output unknown after reset | 10 and 35 control bits known for 400 cycles | release-1.1 (reset_x.py) |
 | timing models | agree with each level's own port timing | partition within 3.8 ps at every corner under the top's derates, earliest and latest outputs, derated check arcs; the top within 10.8 ps (slow), 8.6 ps (typical) and 6.7 ps (fast) against 20 | release-1.1 (check_views.tcl) |
-| flat timing | both levels together, every mode and corner, with fill | met with grounded fill: setup +0.058 ns, hold +0.026 ns; crossing -0.178 to -0.015 ns at slow and +0.006 to +0.068 ns at fast against 0.25 | release-1.1 (flat_timing.sh) |
+| flat timing | both levels together, every mode and corner, with fill | release 1.1, with grounded fill: setup +0.058 ns, hold +0.026 ns; crossing -0.178 to -0.015 ns at slow and +0.006 to +0.068 ns at fast against 0.25. Hold is now read with and without fill: +0.023 and +0.010 ns at the fast corner, setup +0.034 ns, crossing -0.049 to +0.067 ns and +0.043 to +0.054 ns | release-1.1, top-25 (flat_timing.sh) |
 
 ![bf_top routed](runs/img/release-1.1_top_routed.png)
 
@@ -68,14 +68,41 @@ latency unchanged.
 Both levels are signed off on the kit's Liberty with `--release` (run
 release-1.1). The floorplan check, which `make signoff` did not run then, found
 release 1.1's I/O strip placed at 55.6% against 52% with 3 points either side.
-The current commit gives the strip 23 rows and fixes two stops of the top's
-second ECO round. Its top was built from synthesis on release 1.1's partition
-in run top-24: every sign-off check passed except the record, which held
-release 1.1's top and was renewed from it (setup +0.379 ns, hold +0.032 ns,
-IR 0.894%, 292.92 mW), and every own check passed, the floorplan check
-included. No release has been built from that commit, so release 1.1 stays
-the signed-off release. `signoff/pending` holds one row, the partition's cell
-count against its estimate (within its ceiling).
+The current commit gives the strip 23 rows and adds, since release 1.1:
+
+- spare groups that can take a change in metal, with a flop on each clock
+  port's tree, tie-high and tie-low cells and two of each logic type;
+- output port buffers that drive their ports alone;
+- guards and a timing table of every mode and corner in both ECO stages, and a
+  partition ECO stage that routes again only what it changed;
+- a crossing trim with a finer last step, the stale crossing hold buffers
+  taken out, and a per-path crossing report;
+- ECO rounds whose incremental global route keeps no share back, which ended
+  the spine detours (run spine-1);
+- hold read with and without fill in flat timing, a report of the spine's free
+  tracks, and hand-off constraints that read without the sign-off's helper.
+
+These were built in development runs only: the partition in runs partition-10
+and partition-11, the top in run top-25 on partition-10's views. No release
+has been built from the current commit, so release 1.1 stays the signed-off
+release. `signoff/pending` holds one row, the partition's cell count against
+its estimate (within its ceiling). The sign-off record's partition rows still
+hold run partition-6's figures, so a whole sign-off fails its record check
+until a release build renews them.
+
+The spare cells of each level, from the checklist (runs partition-10 and
+top-25):
+
+| Spare type | bf_part (each partition) | bf_top |
+|---|---|---|
+| groups | 26 | 39 |
+| sg13g2_sdfrbpq_1 on `clk` | 26 | 39 |
+| sg13g2_sdfrbpq_1 on `aclk` | none | 21 |
+| sg13g2_tiehi, sg13g2_tielo | 26 each | 39 each |
+| sg13g2_inv_1, buf_1, nand2_1, nor2_1, nand3_1, a21oi_1, o21ai_1, xor2_1, mux2_1 | 52 each | 78 each |
+| sg13g2_a22oi_1 | 52 | none |
+| share of the level's cell area | 1.89% | 2.20% |
+| farthest cell from a spare of its type | 139.5 um | 147.8 um |
 
 The fill is drawn into the database before the final extraction, which counts
 it as grounded metal; sign-off's own extraction sees no fill, so flat timing is
