@@ -285,7 +285,7 @@ change made in metal alone on the released layout. Eight findings followed.
      - The spare groups held no flop and no tie-high, and about one cell of each type, so a change that adds a state bit or needs two multiplexers in one place could not be made in metal.
      - blocks the next job
      - Each group holds a flop of the design's scan type on the clock port's tree (``aclk`` as well in the fewest top groups that reach the ``aclk`` registers), a tie-high and a tie-low cell, and two or more of each logic type, on a lattice checked to 147 um of each point. The checklist gives each type's count and farthest distance, checks the flops' clock and held inputs, and accepts 1.8 to 2.3% of the level's cell area, since the reach and the minimum contents set a floor near 2.2% at the top.
-     - the checklist on runs partition-10 (26 groups, 1.89%, every type within 139.5 um) and top-25
+     - the checklist on runs partition-10 and partition-11 (26 groups, 1.89% and 1.88%, every type within 139.5 um) and top-25 (39 groups, 2.20%, every type within 147.8 um, 21 ``aclk`` flops within 143.9 um of the ``aclk`` registers); a copy with nine groups' NAND3 pairs taken out and a spare flop's reset open fails three figures (run partition-10); the partition's sign-off passes with the spare flops (run partition-11)
    * - J5
      - Release 1.1's I/O strip placed at 55.6% against 52% with 3 points either side, and main's fix was built only in a development run. The partition's rows in the sign-off record still hold partition-6's figures on the older library (setup 0.459 ns). The run table gave 12,531 cells for release 1.1's first build, and "82,374 over all levels" was not explained.
      - blocks sign-off
@@ -305,4 +305,4 @@ change made in metal alone on the released layout. Eight findings followed.
      - 80 of the top's 131 output port buffers and 48 of the partition's 52 also drove internal loads, up to 988 um away.
      - costs margin
      - Each output port's buffer drives the port alone, the internal loads moved to its input. A lone buffer counts as the port's own only within 25 um of the pin. The checklist fails an output whose driver has another load or stands more than 100 um away.
-     - the checklist (run partition-10: 51 of 52, ``scan_out[0]`` driven from 1,262 um by a placement repair buffer, fixed in run partition-11; run top-25)
+     - the checklist (run partition-10: 51 of 52, ``scan_out[0]`` driven from 1,262 um by a placement repair buffer; run partition-11: 52 of 52, the farthest 51.9 um from its pin; run top-25: every output alone on its buffer, up to 90.2 um away, and three AXI outputs of one signal on one buffer, which now get one each)

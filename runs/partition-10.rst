@@ -100,3 +100,23 @@ and ended with no violation::
       6 nets routed again, routing violations 0
     func slow setup +0.009 -> +0.082 ns, func fast hold +0.031 -> +0.033 ns
     endpoints violating after and not before: 0
+
+The checklist on partition-11's final layout passed every figure: spares at
+1.88% with every type within 139.5 um, decap 71.1% of the free row area, and
+all 52 output ports driven by a buffer that drives the port alone, the
+farthest 51.9 um from its pin (``ps_data[40]``).
+
+Sign-off of partition-11 (``signoff run signoff/bf_part.toml``) passed every
+check::
+
+    SIGNOFF PASS bf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    setup_slack_ns=0.31215 hold_slack_ns=0.033148 power_mw=64.317 cell_area_um2=3.7841e+05
+      wire_length_um=1.2793e+06
+
+Its record check passed because +0.312 ns lies within 0.167 ns of the stale
++0.459 ns. The record was left as it stands, for the release build to renew.
+
+.. image:: img/partition-11_routed.png
+
+The partition of run partition-11 after routing: the spare groups lie in the
+logic band with the rest of the cells.

@@ -487,8 +487,8 @@ on its own extraction, and hold is the worst over both corners.
      - 1,600.32 x 820.26
    * - ``partition-11``
      - bf_part
-     - partition-10 from global route with the new ECO stage; its round failed on a new setup violation, then passed with setup repaired after its routing
-     - +0.082 (round's extraction with fill)
+     - partition-10 from global route with the new ECO stage; its round failed on a new setup violation, then passed with setup repaired after its routing; whole sign-off, SIGNOFF PASS
+     - +0.312
      - 0.000
      - +0.033
      - 0

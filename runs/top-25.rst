@@ -129,3 +129,58 @@ to run top-24's: Metal4 has 139 of its 602 tracks free at 700 to 800 um, where
 
 ``make handoff`` read back all 18 constraint sets of both levels with every
 port slack equal to the original's (``build/handoff/constraints.txt``).
+
+Sign-off
+--------
+
+The top's whole sign-off (``signoff run signoff/bf_top.toml``) passed 28
+checks, DRC with the extra decks among them, and failed three::
+
+    fail nets: 1 nets break an antenna rule: far_port_net_15112446 on Metal2 at hold11250/A
+      (ratio 233.20, at most 200.00)
+    fail bf_part: build/signoff/bf_part/report.json says FAIL
+    fail setup_slack_ns: 0.13541, recorded as 0.37913 (within 0.167)
+    SIGNOFF FAIL bf_top (not signed off): 28 passed; failed: antenna, levels, record
+
+The levels check reads run partition-10's verdict, which failed its record
+only, and the record holds run top-24's figures. The antenna miss is the gate
+that the second round's own check had left over the ratio: a hold buffer
+(sg13g2_dlygate4sd3_1, gate area 0.109 um2) at the spine's foot, fed over
+136 um of Metal2 from an input port's buffer in the strip, with five diodes
+beside it. Diodes do not lift the cumulative ratio of that rule, and the round
+had passed the gate on with a printed count. A round that gives diodes now
+puts an sg13g2_buf_4 (0.315 um2) at the pin of each gate that they leave over
+the ratio, and fails if any gate is still over at its end (commit
+``e9b789b``).
+
+.. list-table:: Sign-off figures of run top-25
+   :header-rows: 1
+
+   * - Figure
+     - top-25
+     - top-24
+   * - setup slack (worst; ``pix_ready`` to the ``pix_data`` registers)
+     - +0.135 ns
+     - +0.379 ns
+   * - hold slack (worst, fast)
+     - +0.010 ns
+     - +0.032 ns
+   * - port skew (slow)
+     - 0.244 ns
+     - 0.248 ns
+   * - IR drop
+     - 0.888%
+     - 0.894% (VSS)
+   * - power at beamforming
+     - 293.84 mW
+     - 292.92 mW
+   * - wire length
+     - 2,629,987 um
+     - 2,671,847 um
+
+Own checks on this layout: the floorplan check, scan shift on every chain,
+reset, BIST (``scripts/bist_macros.py`` with faults), the views of both levels
+and the kit's macros passed; the checklist failed one figure, three AXI read
+data outputs (``s_axi_rdata[22]``, ``[25]`` and ``[30]``) that carry one
+signal on one net and shared one buffer. Each such output now gets a buffer of
+its own (commit ``2c86f58``).
