@@ -158,7 +158,8 @@ shares set to 0 once its database was open, a line added to the copy of
 against top-24's 18 (71.3 mm) and ended as top-24's round did: no routing or
 antenna violation, setup +0.190 ns and hold +0.032 ns after the round, no new
 violating endpoint and no pin over its load or slew limit, in 2,364 s on 4
-threads.
+threads. The rounds now keep no share back (commit ``3b16896``), and run
+top-25's rounds straightened one net in the first and none in the second.
 
 50 of the same nets (one does not exist before the first round), given a
 diode each and routed again on the first detailed route, gave 17 detours (80.5 mm) incrementally and 12 (44.1 mm) with the shares set
