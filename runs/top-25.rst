@@ -184,3 +184,30 @@ and the kit's macros passed; the checklist failed one figure, three AXI read
 data outputs (``s_axi_rdata[22]``, ``[25]`` and ``[30]``) that carry one
 signal on one net and shared one buffer. Each such output now gets a buffer of
 its own (commit ``2c86f58``).
+
+Second round again, with the antenna buffer
+-------------------------------------------
+
+The second round was run again at commit ``e9b789b`` on the first round's
+unchanged output. Its diode passes ended as before on the same gate, which
+then got its buffer::
+
+    antenna diodes placed in eco_round2_4: 1 for 1 pins
+    antenna buffers placed in eco_round2_antenna: 1 for 1 pins
+    antenna violations after the ECO route: 0
+    antenna violations at the end of the round: 0
+
+Its closing table is the same as the first time's (setup +0.092 ns at slow,
+hold +0.010 ns at fast, no new violation). The round took 2,168 s, most of it
+in the four diode passes with a detailed route each.
+
+.. image:: img/top-25_routed.png
+
+The top of run top-25 after the second round: the spine between the partition
+columns carries the load bus and the top's logic on Metal4, the strip along
+the south edge the ports and pixel banks' logic.
+
+.. image:: img/top-25_congestion.png
+
+Global route congestion of run top-25, which counts the shares that global
+route keeps back as used (run spine-1).
