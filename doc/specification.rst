@@ -837,6 +837,10 @@ the defaults, and a level may set others in its routing settings.
      - none
      - ``eco_round_detour_limit``
      - 20 nets
+   * - a round that gives diodes ends with a gate over the antenna ratio
+     - none
+     - ``eco_round_allow_antenna``
+     - 0 (not allowed)
 
 The straightening of detours is a fallback. The round counts the nets that it
 straightens over all its global routes and reports them with the length of
@@ -847,6 +851,11 @@ boxes (limit M nets)``. Run top-24 straightened one net in its first round and
 global route now keeps no share of any layer back, since it already counts the
 routed wires as blockages (run spine-1), and run top-25 straightened one net
 in its first round and none in its second.
+
+Diodes do not lift the cumulative ratio of the kit's rule, so a gate that a
+round's diode passes leave over it gets an sg13g2_buf_4 at its pin, whose
+gate takes the long wire (run top-25: a hold buffer's input at 233 against
+200 on Metal2 after four diodes, 0 after the buffer).
 
 When a round's first closing check finds endpoints that its own routing left
 violating, the round repairs setup on the extraction with fill and hold on the
