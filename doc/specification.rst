@@ -852,10 +852,10 @@ global route now keeps no share of any layer back, since it already counts the
 routed wires as blockages (run spine-1), and run top-25 straightened one net
 in its first round and none in its second.
 
-Diodes do not lift the cumulative ratio of the kit's rule, so a gate that a
-round's diode passes leave over it gets an sg13g2_buf_4 at its pin, whose
-gate takes the long wire (run top-25: a hold buffer's input at 233 against
-200 on Metal2 after four diodes, 0 after the buffer).
+A gate that a round's diode passes leave over the ratio gets an
+sg13g2_buf_4 at its pin, whose larger gate takes the long wire (run top-25: a
+hold buffer's input stayed at 233 against 200 on Metal2 with five diodes
+beside it, and was clean after the buffer).
 
 When a round's first closing check finds endpoints that its own routing left
 violating, the round repairs setup on the extraction with fill and hold on the

@@ -147,8 +147,8 @@ only, and the record holds run top-24's figures. The antenna miss is the gate
 that the second round's own check had left over the ratio: a hold buffer
 (sg13g2_dlygate4sd3_1, gate area 0.109 um2) at the spine's foot, fed over
 136 um of Metal2 from an input port's buffer in the strip, with five diodes
-beside it. Diodes do not lift the cumulative ratio of that rule, and the round
-had passed the gate on with a printed count. A round that gives diodes now
+beside it that did not bring it under the ratio, and the round had passed the
+gate on with a printed count. A round that gives diodes now
 puts an sg13g2_buf_4 (0.315 um2) at the pin of each gate that they leave over
 the ratio, and fails if any gate is still over at its end (commit
 ``e9b789b``).
