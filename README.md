@@ -181,5 +181,7 @@ levels. `.ci/run` calls it.
 `make signoff` rebuilds every level to GDS, runs the whole sign-off at both
 levels and the project's own checks (`make own-checks`: floorplan at placement,
 scan shift, four-state reset, BIST per macro, flat timing, checklist, the
-spine's free tracks, the kit's SRAM layouts). It takes hours and runs outside
-CI. `make handoff` builds the hand-off views that the integration notes list.
+spine's free tracks, the timing models against each level's own timing, the
+kit's SRAM layouts). It takes hours and runs outside CI. `make handoff` builds
+the hand-off views that the integration notes list, with each mode's
+constraints written for each corner and read back in a plain OpenSTA session.
