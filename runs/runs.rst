@@ -497,10 +497,10 @@ on its own extraction, and hold is the worst over both corners.
      - 1,600.32 x 820.26
    * - ``top-25``
      - bf_top
-     - spares with flops on clk and aclk, lone output buffers, the rounds' new guards and trim; whole sign-off
-     - TOP25_SETUP
+     - spares with flops on clk and aclk, lone output buffers, the rounds' new guards and trim; whole sign-off: every check but levels (partition-10's record) and the record passed once the antenna gate was buffered
+     - +0.136 (flat +0.034)
      - 0.000
-     - TOP25_HOLD
+     - +0.010 (flat +0.010 without fill)
      - 0
      - 0
      - 12,523

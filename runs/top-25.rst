@@ -201,6 +201,17 @@ Its closing table is the same as the first time's (setup +0.092 ns at slow,
 hold +0.010 ns at fast, no new violation). The round took 2,168 s, most of it
 in the four diode passes with a detailed route each.
 
+The top's whole sign-off on that layout passed every check but two::
+
+    PASS  antenna      1 of 1 items passed
+    fail bf_part: build/signoff/bf_part/report.json says FAIL
+    fail setup_slack_ns: 0.13558, recorded as 0.37913 (within 0.167)
+    SIGNOFF FAIL bf_top (not signed off): 29 passed; failed: levels, record
+
+The levels check reads run partition-10's verdict, which failed on its stale
+record only, and the top's record holds run top-24's setup. Setup is
++0.136 ns and hold +0.010 ns, as before the rerun.
+
 .. image:: img/top-25_routed.png
 
 The top of run top-25 after the second round: the spine between the partition

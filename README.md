@@ -85,10 +85,12 @@ The current commit gives the strip 23 rows and adds, since release 1.1:
 These were built in development runs only: the partition in runs partition-10
 and partition-11, the top in run top-25 on partition-10's views. Run
 partition-11 gives SIGNOFF PASS (setup +0.312 ns, hold +0.033 ns). Run top-25's
-sign-off failed three checks: one gate over the antenna ratio that its second
-ECO round had passed on (such gates now get a buffer at their pin, and the
-round fails on any left), the partition-10 verdict that it reads, and its
-record. No release has been built from the current commit, so release 1.1
+sign-off first failed on one gate over the antenna ratio that its second ECO
+round had passed on. Such gates now get a buffer at their pin and the round
+fails on any left, and with the round run again the top passed every check
+but two: the partition-10 verdict that it reads, which failed on its stale
+record only, and its own record (setup +0.136 ns against top-24's +0.379 ns,
+hold +0.010 ns). No release has been built from the current commit, so release 1.1
 stays the signed-off release. `signoff/pending` holds one row, the partition's cell count against
 its estimate (within its ceiling). The sign-off record's partition rows still
 hold run partition-6's figures, so a whole sign-off fails its record check
