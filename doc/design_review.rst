@@ -269,8 +269,8 @@ change made in metal alone on the released layout. Eight findings followed.
    * - J1
      - The partition's ECO stage took out and refilled every decap cell on a failed legalisation with a printed line only, and routed every signal net again. The closing check of both ECO stages failed only on endpoints that did not violate at the stage's input, so an endpoint at -0.8 ns that ended at -4 ns passed, and it timed ``func`` and ``shift`` only.
      - risk to the layout
-     - Both stages fail on a decap refill and above 500 moved cells unless the level allows it. The partition's stage routes again only the nets that its repair changed, since it extracts in sessions of its own. Each stage times ``func``, ``shift`` and ``bist`` at both corners before and after, each mode in a session of its own with setup on the extraction with fill and hold on the one without, tabulates worst and total negative slack, and fails on a new violating endpoint or a violating one that loses more than 20 ps.
-     - each guard failed once on a copy (specification, section on ECO safeguards: 115 moved cells against a bound of 0, a decap refill, a new violation at ``u_delay/ring[0][190]_reg/D``, a loss from -0.083 to -0.521 ns, a detour above a bound of 0); the partition's stage routed again the 160 nets that its repair touched, where it had routed all 24,162 (runs partition-11 and partition-10), and both top rounds passed their tables in every mode and corner (run top-25)
+     - Both stages fail on a decap refill and above 500 moved cells unless the level allows it. The partition's stage routes again only the nets that its repair changed, since it extracts in sessions of its own. Each stage times ``func``, ``shift`` and ``bist`` at both corners before and after, each mode in a session of its own with setup on the extraction with fill and hold on the one without, tabulates worst and total negative slack, and fails on a new violating endpoint or a violating one that loses more than 20 ps. A round repairs setup and hold once more after its own routing when either fails, and a round that gives diodes buffers a gate that they leave over the antenna ratio and fails on any still over.
+     - each guard failed once on a copy (specification, section on ECO safeguards: 115 moved cells against a bound of 0, a decap refill, a new violation at ``u_delay/ring[0][190]_reg/D``, a loss from -0.083 to -0.521 ns, a detour above a bound of 0); the partition's stage routed again the 160 nets that its repair touched, where it had routed all 24,162 (runs partition-11 and partition-10), and both top rounds passed their tables in every mode and corner (run top-25); the partition's round failed on a setup endpoint at -0.025 ns and passed after the repair (run partition-11); the top's second round had passed one gate over the antenna ratio to sign-off, and with the buffer the top's antenna check passed (run top-25)
    * - J2
      - The crossing was judged on the difference of two means over all crossing registers, where the load bus and the configuration registers dominate, the trim stepped by one delay buffer (0.14 ns), and 37 hold buffers placed before the trim stayed on the crossing nets.
      - costs margin
