@@ -294,7 +294,7 @@ change made in metal alone on the released layout. Eight findings followed.
    * - J6
      - Every mode's constraints source the sign-off's own Tcl for ``at_mean_arrival``, which the chip team will not have.
      - blocks the hand-off
-     - ``make handoff`` writes each mode's constraints for each corner with the reference resolved to the register that the helper chose there, and reads each back in a plain OpenSTA session with the level's views and parasitics, failing on a port slack that moves by more than 1 ps.
+     - ``make handoff`` writes each mode's constraints for each corner with the reference resolved to the register that ``at_mean_arrival`` chose there, and reads each back in a plain OpenSTA session with the level's views and parasitics, failing on a port slack that moves by more than 1 ps.
      - ``scripts/handoff.sh`` (runs top-24 and top-25: 18 modes and corners, every port slack equal; a wrong reference register fails)
    * - J7
      - Flat timing read hold with grounded fill only, the wrong bound for hold.

@@ -80,7 +80,7 @@ The current commit gives the strip 23 rows and adds, since release 1.1:
 - ECO rounds whose incremental global route keeps no share back, which ended
   the spine detours (run spine-1);
 - hold read with and without fill in flat timing, a report of the spine's free
-  tracks, and hand-off constraints that read without the sign-off's helper.
+  tracks, and hand-off constraints that read without the sign-off's own Tcl procedures.
 
 These were built in development runs only: the partition in runs partition-10
 and partition-11, the top in run top-25 on partition-10's views. Run
