@@ -2,7 +2,6 @@
   "top": "bf_part",
   "files": [
     "rtl/bf_pkg.sv",
-    "rtl/bf_sync.sv",
     "rtl/bf_reset_sync.sv",
     "rtl/bf_clock_gate.sv",
     "rtl/bf_sram_512x64.sv",

@@ -72,9 +72,9 @@ logic. Channel ``c`` (0 to 31) is channel ``c[2:0]`` of partition ``c >> 3``.
    * - ``bf_mbist_ctrl``
      - top
      - March controller for all 20 macros
-   * - ``bf_reset_sync``, ``bf_sync``, ``bf_clock_gate``
+   * - ``bf_reset_sync``, ``bf_clock_gate``
      - both
-     - reset synchronizer, two-flop synchronizer and clock gate around kit cells
+     - reset synchronizer and clock gate around kit cells
 
 The sizing parameter ``LANES`` (L) in ``bf_pkg`` is the number of pixel lanes
 per partition. It may be 1 to 3 and is set to 1, which comes nearest the

@@ -15,7 +15,7 @@ proc open_checkpoint_corners {name {corners {slow fast}}} {
 
 # The flow leaves scan_en free, so that the shift paths into the scan flops get hold repair. test_mode
 # stays at 0, since it only selects the reset bypass and the clock gates' test enables.
-# Setup from scan_en is left to the shift mode's 40 ns period at sign-off, where it is timed.
+# Setup from scan_en is timed in the shift mode, at its 40 ns period, where scan_en is free too.
 proc read_flow_constraints {} {
   global top
   read_constraints sdc/$top.func.sdc

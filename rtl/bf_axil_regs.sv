@@ -113,25 +113,21 @@ module bf_axil_regs (
     end
   end
 
-  // handshakes stay low in the first cycle after reset, and event
-  // detection waits one more cycle until both event copies are valid
+  // handshakes stay low in the first cycle after reset
   logic live;
-  logic settled;
 
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       live <= 1'b0;
-      settled <= 1'b0;
     end else begin
       live <= 1'b1;
-      settled <= live;
     end
   end
 
-  // a core reset clears the event toggles, which must not count as events
+  // The event toggles share this reset, so both copies agree when it ends.
   logic [2:0] event_pulse;
 
-  assign event_pulse = (event_seen ^ event_last) & {3{settled && !core_reset_seen}};
+  assign event_pulse = event_seen ^ event_last;
 
   // write address and data capture
 
@@ -249,20 +245,25 @@ module bf_axil_regs (
     end
   end
 
-  always_ff @(posedge aclk or negedge rst_n) begin
+  // The core samples the request and every register below on clk, so each changes only on a clock
+  // edge, a reset's included.
+  always_ff @(posedge aclk) begin
     if (!rst_n) begin
       ctrl_request <= 1'b0;
       ctrl_bist <= 1'b0;
+    end else if (ctrl_start) begin
+      ctrl_request <= 1'b1;
+      ctrl_bist <= write_data[1];
+    end else if (write_finish) begin
+      ctrl_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk or negedge rst_n) begin
+    if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else begin
-      if (ctrl_start) begin
-        ctrl_request <= 1'b1;
-        ctrl_bist <= write_data[1];
-      end else if (write_finish) begin
-        ctrl_request <= 1'b0;
-      end
-
       if (write_finish) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp <= write_response;
@@ -285,6 +286,17 @@ module bf_axil_regs (
       irq_enable <= '0;
       irq_status <= '0;
       irq <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | event_pulse;
+      irq <= |(irq_status & irq_enable);
+      if (write_commit && write_address == ADDR_IRQ_ENABLE) begin
+        irq_enable <= write_data[2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
       angle_count <= 5'd1;
       tile_count <= 5'd1;
       row_pitch <= 5'd16;
@@ -297,37 +309,31 @@ module bf_axil_regs (
       tx_base <= '0;
       tx_col_step <= '0;
       tx_row_step <= '0;
-    end else begin
-      irq_status <= (irq_status & ~irq_clear) | event_pulse;
-      irq <= |(irq_status & irq_enable);
-
-      if (write_commit) begin
-        case (write_address)
-          ADDR_IRQ_ENABLE: irq_enable <= write_data[2:0];
-          ADDR_FRAME: begin
-            angle_count <= write_data[4:0];
-            tile_count <= write_data[12:8];
+    end else if (write_commit) begin
+      case (write_address)
+        ADDR_FRAME: begin
+          angle_count <= write_data[4:0];
+          tile_count <= write_data[12:8];
+        end
+        ADDR_ROW_PITCH: row_pitch <= write_data[4:0];
+        ADDR_COL_PITCH: col_pitch <= write_data[15:0];
+        ADDR_ELEM_PITCH: elem_pitch <= write_data[11:0];
+        ADDR_X_ORIGIN: x_origin <= write_data[15:0];
+        ADDR_APOD: begin
+          apod_mode <= write_data[0];
+          apod_slope <= write_data[15:8];
+        end
+        ADDR_PHASE_STEP: phase_step <= write_data[11:0];
+        default: begin
+          if (write_is_tx) begin
+            case (write_address[3:2])
+              2'd0: tx_base[write_angle] <= write_data[15:0];
+              2'd1: tx_col_step[write_angle] <= write_data[15:0];
+              default: tx_row_step[write_angle] <= write_data[7:0];
+            endcase
           end
-          ADDR_ROW_PITCH: row_pitch <= write_data[4:0];
-          ADDR_COL_PITCH: col_pitch <= write_data[15:0];
-          ADDR_ELEM_PITCH: elem_pitch <= write_data[11:0];
-          ADDR_X_ORIGIN: x_origin <= write_data[15:0];
-          ADDR_APOD: begin
-            apod_mode <= write_data[0];
-            apod_slope <= write_data[15:8];
-          end
-          ADDR_PHASE_STEP: phase_step <= write_data[11:0];
-          default: begin
-            if (write_is_tx) begin
-              case (write_address[3:2])
-                2'd0: tx_base[write_angle] <= write_data[15:0];
-                2'd1: tx_col_step[write_angle] <= write_data[15:0];
-                default: tx_row_step[write_angle] <= write_data[7:0];
-              endcase
-            end
-          end
-        endcase
-      end
+        end
+      endcase
     end
   end
 

@@ -1,6 +1,7 @@
 module bf_ctrl (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              event_rst_n,
 
   input  logic              ctrl_request,
   input  logic              ctrl_bist,
@@ -25,7 +26,7 @@ module bf_ctrl (
   input  logic              pix_valid,
   input  logic              bist_settled,
   input  logic              bist_busy,
-  input  logic              bist_done,
+  input  logic              bist_end,
   output logic              frame_start,
   output logic              bist_start,
   output logic [4:0]        frame_angles,
@@ -66,10 +67,17 @@ module bf_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
+    end else begin
+      request_seen <= ctrl_request;
+    end
+  end
+
+  // The register file samples the answer on aclk, so the core reset clears it on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ctrl_ack <= 1'b0;
       ctrl_ok <= 1'b0;
     end else begin
-      request_seen <= ctrl_request;
       if (request_open) begin
         ctrl_ack <= 1'b1;
         ctrl_ok <= frame_start || bist_start;
@@ -165,9 +173,10 @@ module bf_ctrl (
     cfg_data <= cfg_value;
   end
 
-  // sticky status
+  // status for the register file
+  // aclk samples every bit below, so each changes only on a clock edge, a reset's included
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_ovf <= 1'b0;
       smp_resync <= 1'b0;
@@ -184,33 +193,25 @@ module bf_ctrl (
     end
   end
 
-  // core reset state for STATUS
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_reset <= 1'b1;
-    end else begin
-      core_reset <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    core_reset <= !rst_n;
   end
 
   // interrupt events, one toggle each for aclk
+  // The events are taken at the edge of their cause at the ports, and the toggles belong to the
+  // register file's reset, so a core reset just after an event cannot lose it.
 
-  logic bist_done_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_done_last <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (!event_rst_n) begin
       event_toggle <= '0;
     end else begin
-      bist_done_last <= bist_done;
       if (tile_done) begin
         event_toggle[0] <= !event_toggle[0];
       end
       if (frame_done) begin
         event_toggle[1] <= !event_toggle[1];
       end
-      if (bist_done && !bist_done_last) begin
+      if (bist_end) begin
         event_toggle[2] <= !event_toggle[2];
       end
     end

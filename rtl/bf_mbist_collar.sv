@@ -55,10 +55,19 @@ module bf_mbist_collar (
   // The command stage shows the change one cycle ahead, so both cycles are held from registers.
   assign hold_next = (bist_en ^ enable_stage) | (enable_stage ^ sram_bist_en);
 
+  // A core reset clears A_BIST_MEN at once but A_BIST_EN only at the next clock edge, so an aborted
+  // run also leaves the macro idle in the cycle before the edge, and the edge comes from a clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_bist_en <= 1'b0;
+    end else begin
+      sram_bist_en <= enable_stage;
+    end
+  end
+
   // pin registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_bist_en <= 1'b0;
       sram_bist_men <= 1'b0;
       sram_bist_wen <= 1'b0;
       sram_bist_ren <= 1'b0;
@@ -66,7 +75,6 @@ module bf_mbist_collar (
       data_pin <= 1'b0;
       hold <= 1'b0;
     end else begin
-      sram_bist_en <= enable_stage;
       sram_bist_men <= request_stage & ~hold_next;
       sram_bist_wen <= write_stage;
       sram_bist_ren <= ~write_stage;
@@ -91,7 +99,8 @@ module bf_mbist_collar (
   end
 
   // sticky fail bit
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The register file samples it on aclk, so the core reset clears it on a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (bist_clear) begin

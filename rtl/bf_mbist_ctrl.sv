@@ -10,6 +10,7 @@ module bf_mbist_ctrl (
   output logic        busy,
   output logic        bist_done,
   output logic        bist_fail,
+  output logic        run_end,
 
   output logic        bist_en,
   output logic        bist_req,
@@ -86,9 +87,6 @@ module bf_mbist_ctrl (
       element <= '0;
       address <= '0;
       second <= 1'b0;
-      busy <= 1'b0;
-      bist_done <= 1'b0;
-      bist_fail <= 1'b0;
       bist_en <= 1'b0;
       bist_req <= 1'b0;
       bist_we <= 1'b0;
@@ -128,8 +126,6 @@ module bf_mbist_ctrl (
             element <= '0;
             address <= '0;
             second <= 1'b0;
-            busy <= 1'b1;
-            bist_done <= 1'b0;
             bist_en <= 1'b1;
             bist_clear <= 1'b1;
           end
@@ -159,8 +155,6 @@ module bf_mbist_ctrl (
         FLUSH: begin
           if (count == 3'd3) begin
             phase <= IDLE;
-            busy <= 1'b0;
-            bist_done <= 1'b1;
           end
         end
 
@@ -168,7 +162,27 @@ module bf_mbist_ctrl (
           phase <= IDLE;
         end
       endcase
+    end
+  end
 
+  // status
+  // The register file samples these on aclk, so the core reset clears them on a clock edge.
+
+  assign run_end = phase == FLUSH && count == 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      if (phase == IDLE && begin_run) begin
+        busy <= 1'b1;
+        bist_done <= 1'b0;
+      end else if (run_end) begin
+        busy <= 1'b0;
+        bist_done <= 1'b1;
+      end
       bist_fail <= |fail_bits;
     end
   end

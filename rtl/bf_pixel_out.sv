@@ -4,6 +4,7 @@ module bf_pixel_out (
 
   input  logic             readout_start,
   output logic             readout_done,
+  output logic             tile_end,
 
   output logic             read_request,
   output logic [10:0]      read_pixel,
@@ -105,6 +106,7 @@ module bf_pixel_out (
   // output register
 
   assign take = slot_count != 3'd0 && (!pix_valid || pix_ready);
+  assign tile_end = pix_valid && pix_ready && pix_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +114,7 @@ module bf_pixel_out (
       pix_last <= 1'b0;
       readout_done <= 1'b0;
     end else begin
-      readout_done <= pix_valid && pix_ready && pix_last;
+      readout_done <= tile_end;
       if (take) begin
         pix_valid <= 1'b1;
         pix_last <= slot_last[slot_read];

@@ -27,6 +27,7 @@ module bf_sequencer
 
   output logic                  readout_start,
   input  logic                  readout_done,
+  input  logic                  tile_end,
   output logic                  tile_done,
   output logic                  frame_done
 );
@@ -76,30 +77,28 @@ module bf_sequencer
   assign load_start = state == PREPARE && step == PREPARE_LAST;
   assign readout_start = drain_end && !more_angles;
 
+  // interrupt events, at the edge that takes the tile's last pixel
+  assign tile_done = state == READOUT && tile_end;
+  assign frame_done = tile_done && !more_tiles;
+
   // phase control
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      busy <= 1'b0;
       step <= '0;
       drain_count <= '0;
       tile <= '0;
       angle <= '0;
       cmd_start <= 1'b0;
       cmd_tile <= '0;
-      tile_done <= 1'b0;
-      frame_done <= 1'b0;
     end else begin
       cmd_start <= 1'b0;
-      tile_done <= 1'b0;
-      frame_done <= 1'b0;
 
       case (state)
         IDLE: begin
           if (frame_start) begin
             state <= PREPARE;
-            busy <= 1'b1;
             step <= 4'd0;
             tile <= '0;
             angle <= '0;
@@ -143,7 +142,6 @@ module bf_sequencer
 
         READOUT: begin
           if (readout_done) begin
-            tile_done <= 1'b1;
             if (more_tiles) begin
               state <= PREPARE;
               step <= 4'd6;
@@ -151,17 +149,29 @@ module bf_sequencer
               angle <= '0;
             end else begin
               state <= IDLE;
-              busy <= 1'b0;
-              frame_done <= 1'b1;
             end
           end
         end
 
         default: begin
           state <= IDLE;
-          busy <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // busy
+  // The register file samples it on aclk, so the core reset clears it on a clock edge.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (state == IDLE && frame_start) begin
+      busy <= 1'b1;
+    end else if (state == READOUT && readout_done && !more_tiles) begin
+      busy <= 1'b0;
+    end else if (state > READOUT) begin
+      busy <= 1'b0;
     end
   end
 

@@ -157,10 +157,12 @@ module bf_top
   logic                  smp_resync_pulse;
   logic                  tile_done;
   logic                  frame_done;
+  logic                  bist_end;
 
   bf_ctrl u_ctrl (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .event_rst_n      (axi_rst_n),
     .ctrl_request     (ctrl_request),
     .ctrl_bist        (ctrl_bist),
     .ctrl_ack         (ctrl_ack),
@@ -182,7 +184,7 @@ module bf_top
     .pix_valid        (pix_valid),
     .bist_settled     (bist_settled),
     .bist_busy        (bist_busy),
-    .bist_done        (bist_done),
+    .bist_end         (bist_end),
     .frame_start      (frame_start),
     .bist_start       (bist_start),
     .frame_angles     (frame_angles),
@@ -239,6 +241,7 @@ module bf_top
   logic [LANES-1:0][8:0] pixel_address;
   logic                  readout_start;
   logic                  readout_done;
+  logic                  tile_end;
 
   bf_sequencer u_sequencer (
     .clk           (clk),
@@ -261,6 +264,7 @@ module bf_top
     .pixel_address (pixel_address),
     .readout_start (readout_start),
     .readout_done  (readout_done),
+    .tile_end      (tile_end),
     .tile_done     (tile_done),
     .frame_done    (frame_done)
   );
@@ -285,6 +289,7 @@ module bf_top
     .busy       (bist_busy),
     .bist_done  (bist_done),
     .bist_fail  (bist_fail),
+    .run_end    (bist_end),
     .bist_en    (bist_en),
     .bist_req   (bist_req),
     .bist_we    (bist_we),
@@ -476,6 +481,7 @@ module bf_top
     .rst_n         (core_rst_n),
     .readout_start (readout_start),
     .readout_done  (readout_done),
+    .tile_end      (tile_end),
     .read_request  (read_request),
     .read_pixel    (read_pixel),
     .sram_rdata    (sram_rdata),

@@ -29,6 +29,6 @@ set_output_delay {*}$clk_reference -max $outside [all_outputs]
 set_output_delay {*}$clk_reference -min 0.0 [all_outputs]
 
 # sample banks
-# the bank's Liberty has no check on A_BIST_EN. The collar drives it from a register at the macro and
-# keeps the macro idle for a cycle on either side of each edge, so half a period bounds it
-set_max_delay 4.0 -ignore_clock_latency -to [get_pins -hierarchical */A_BIST_EN]
+# The bank's Liberty has no check on A_BIST_EN, so the pin is no endpoint and takes no bound. The
+# collar changes it only on a clock edge, a core reset's included, from a register beside the macro,
+# and keeps the macro idle for a cycle on either side of each edge, so the whole cycle serves.

@@ -9,8 +9,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan shift: the tester holds test_mode and scan_en high
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# scan shift: the tester holds test_mode high and drives scan_en, which is left free so that its
+# paths to the scan flops are timed at the shift period
+set_case_analysis 1 [get_ports test_mode]
 # the top passes its reset pin straight through in test mode, and the tester holds it released during shift
 set_case_analysis 1 [get_ports rst_n]
 
@@ -31,6 +32,6 @@ set_output_delay {*}$clk_reference -max $outside [all_outputs]
 set_output_delay {*}$clk_reference -min 0.0 [all_outputs]
 
 # sample banks
-# the bank's Liberty has no check on A_BIST_EN. The collar drives it from a register at the macro and
-# keeps the macro idle for a cycle on either side of each edge, so half a period bounds it
-set_max_delay 4.0 -ignore_clock_latency -to [get_pins -hierarchical */A_BIST_EN]
+# The bank's Liberty has no check on A_BIST_EN, so the pin is no endpoint and takes no bound. The
+# collar changes it only on a clock edge, a core reset's included, from a register beside the macro,
+# and keeps the macro idle for a cycle on either side of each edge, so the whole cycle serves.
