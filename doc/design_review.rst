@@ -94,8 +94,8 @@ the plan against the requirements.
    * - N1
      - One reset asserted asynchronously corrupts the other domain, for example the shadow loads while the register file clears.
      - blocks a requirement
-     - Each reset asserts and releases on an edge of its own clock through ``bf_reset_sync``, so the other domain sees it only over timed synchronous paths. The minimum lengths include these cycles.
-     - bench run ``reset_min`` with the reset falling in each cycle of a ``START`` transfer, ``reset_core`` and ``reset_axi`` (pass); timing through the clear arcs waits for sign-off timing
+     - Each reset asserts and releases on an edge of its own clock through ``bf_reset_sync``, and every register that the other clock samples takes that reset on a clock edge, so the other domain sees it only over timed synchronous paths. The minimum lengths include these cycles.
+     - bench runs ``reset_min`` with the reset falling in each cycle of a ``START`` transfer, ``reset_core``, ``reset_axi``, ``reset_bist`` and ``reset_events``; sign-off timing of those paths in every mode and corner, and flat timing with the clear and preset arcs timed (run release-1.2)
    * - N2
      - After a core reset in mid-load the source keeps its place in the event, so every later event is stored shifted.
      - blocks a requirement

@@ -239,11 +239,14 @@ unchanged. Signed fields are sign-extended into the delay arithmetic.
 
 ``STATUS.BUSY`` is high from an accepted start until the last tile's last pixel
 is accepted. ``STATUS.WIN_OVF`` and ``STATUS.SMP_RESYNC`` are cleared by an
-accepted start. ``STATUS.CORE_RESET`` is high while the synchronized core reset
-is asserted. ``STATUS.BIST_DONE``, ``STATUS.BIST_FAIL`` and the ``BIST_FAIL`` register hold
+accepted start. ``STATUS.CORE_RESET`` follows the synchronized core reset one
+``clk`` cycle later. ``STATUS.BIST_DONE``, ``STATUS.BIST_FAIL`` and the ``BIST_FAIL`` register hold
 until the next BIST start or core reset. ``irq`` is high, one ``aclk`` cycle later, while
 any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. Tile done is set when a tile's last pixel is
 accepted, frame done with the last tile's, BIST done when ``bist_done`` rises.
+Each event is taken at the ``clk`` edge of its cause, so a core reset that
+asserts at that edge or later never loses it. Events are lost only while
+``aresetn`` is asserted.
 
 Requests that meet
 ------------------
@@ -282,9 +285,10 @@ Resets
 ``rst_n`` resets the core (``clk``) and ``aresetn`` the register file and AXI
 slave (``aclk``). Each is taken into its own domain by ``bf_reset_sync``, so it
 asserts and releases on an edge of its own clock, two edges after the pin
-changes. Because both edges come from a register, a reset of one domain is seen
-by the other only through timed synchronous paths. Both clocks must run during
-a reset.
+changes. Every register that the other clock samples takes its reset on an edge
+of its own clock and not through an asynchronous clear, so a reset of one domain
+is seen by the other only through timed synchronous paths. Both clocks must run
+during a reset.
 
 .. list-table::
    :header-rows: 1

@@ -380,7 +380,9 @@ is told not to merge equal collar registers, since the four pixel banks stand
 up to 2.7 mm apart (run top-12). The controller raises A_BIST_EN two idle cycles before the
 first access and lowers it two idle cycles after the last, and the collar holds
 A_MEN and A_BIST_MEN low in the cycles on both sides of each edge, as the macro
-requires. A run takes 10 x 512 accesses plus 8 cycles. ``bist_done`` then rises
+requires. A core reset in mid-run clears A_BIST_MEN at once and A_BIST_EN at the
+next ``clk`` edge, so an aborted run keeps the idle cycle before its edge and the
+edge comes from a clock. A run takes 10 x 512 accesses plus 8 cycles. ``bist_done`` then rises
 and stays high, and ``bist_fail`` is the OR of the 20 fail bits.
 
 Floorplan

@@ -15,7 +15,7 @@ sessions=()
 for mode in func shift bist; do
   for corner in slow fast; do
     sessions+=("$mode $corner")
-    rm -f "$REPORT_DIR/$mode.$corner.row"
+    rm -f "$REPORT_DIR/$mode.$corner.row" "$REPORT_DIR/$mode.$corner.reset"
   done
 done
 
@@ -44,6 +44,20 @@ failed=0
       read -r -a fields < "$row"
       printf "$columns" "${fields[@]}"
       [ "${#fields[@]}" -eq 14 ] && [ "${fields[13]}" = pass ] || failed=1
+    else
+      printf '%-6s %-6s %s\n' $session "no result, see $REPORT_DIR/${session/ /.}.log"
+      failed=1
+    fi
+  done
+  echo
+  echo "reset paths into the other clock, clear and preset arcs timed (slack in ns)"
+  printf '%-6s %-6s %-28s %-6s %6s %10s %10s %8s %8s\n' mode corner synchronizer into paths setup hold cleared "via pin"
+  for session in "${sessions[@]}"; do
+    rows=$REPORT_DIR/${session/ /.}.reset
+    if [ -s "$rows" ]; then
+      while read -r -a fields; do
+        printf '%-6s %-6s %-28s %-6s %6s %10s %10s %8s %8s\n' "${fields[@]}"
+      done < "$rows"
     else
       printf '%-6s %-6s %s\n' $session "no result, see $REPORT_DIR/${session/ /.}.log"
       failed=1

@@ -14,7 +14,7 @@ set report_dir [setting REPORT_DIR $build/flat_timing]
 file mkdir $report_dir
 set report_file $report_dir/$mode.$corner.rpt
 set row_file $report_dir/$mode.$corner.row
-file delete $row_file
+file delete $row_file $report_dir/$mode.$corner.reset
 set report [open $report_file w]
 
 set failures {}
@@ -294,6 +294,50 @@ if {$with_spef} {
   section "worst hold paths without fill" [lindex [capture "report_checks -path_delay min $options -fields {slew cap fanout}"] 1]
 }
 lassign $bare bare_worst bare_total bare_violators
+
+# reset paths into the other clock
+# The timer leaves clear and preset arcs out unless told. With them timed, each synchronizer may reach
+# the other clock's registers only through data pins, on paths that meet timing. Test mode bypasses
+# both synchronizers, so in shift they must reach nothing.
+set sta_preset_clear_arcs_enabled 1
+set clear_pins [concat [get_pins -quiet -hierarchical */RESET_B] [get_pins -quiet -hierarchical */SET_B]]
+if {![llength $clear_pins]} { fail "no clear or preset pins found" }
+set reset_table [format "%-28s %-6s %6s %10s %10s %8s %8s" synchronizer "into" paths "setup" "hold" cleared "via pin"]
+set reset_rows {}
+foreach {synchronizer other} {u_core_reset.u_sync_stage2 aclk u_axi_reset.u_sync_stage2 clk} {
+  set launch [get_pins -quiet $synchronizer/CLK]
+  if {![llength $launch]} { error "no synchronizer flop $synchronizer" }
+  set search "-from $launch -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint"
+  set cleared [llength [find_timing_paths {*}$search -through $clear_pins -path_delay max]]
+  set into [llength [find_timing_paths {*}$search -through $clear_pins -to [get_clocks $other] -path_delay max]]
+  set figures {}
+  foreach side {max min} {
+    set ends [find_timing_paths {*}$search -to [get_clocks $other] -path_delay $side]
+    set worst ""
+    foreach path_end $ends {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    lappend figures [llength $ends] [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+  }
+  lassign $figures setup_paths setup_reset hold_paths hold_reset
+  append reset_table \n [format "%-28s %-6s %6d %10s %10s %8d %8d" $synchronizer $other $setup_paths $setup_reset $hold_reset $cleared $into]
+  lappend reset_rows [list $mode $corner $synchronizer $other $setup_paths $setup_reset $hold_reset $cleared $into]
+  if {$mode eq "shift"} {
+    if {$setup_paths || $cleared} { fail "$synchronizer reaches registers in shift, where test mode bypasses it" }
+    continue
+  }
+  if {!$cleared} { fail "no path from $synchronizer through a clear or preset pin: the arcs are not timed" }
+  if {$into} { fail "$into paths from $synchronizer pass a clear or preset pin into $other registers" }
+  foreach worst [list $setup_reset $hold_reset] {
+    if {$worst ne "-" && $worst < 0} { fail "a path from $synchronizer into $other registers misses by $worst ns" }
+  }
+}
+section "reset paths into the other clock (slack in ns, clear and preset arcs timed)" $reset_table
+set stream [open $report_dir/$mode.$corner.reset w]
+puts $stream [join $reset_rows \n]
+close $stream
+set sta_preset_clear_arcs_enabled 0
 
 set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
 set row [list $mode $corner $setup_worst $setup_total $hold_worst $hold_total $bare_worst $bare_total $endpoints \
