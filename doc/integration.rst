@@ -125,7 +125,7 @@ reset.
 
 Memory BIST runs March C- on all 20 SRAM macros at once at 120 MHz. It starts
 when the core reset is released with ``bist_mode`` high, or by a write of
-``CONTROL.BIST_START`` over AXI4-Lite. ``bist_done`` rises when it ends and stays
+``CTRL.BIST_START`` over AXI4-Lite. ``bist_done`` rises when it ends and stays
 high, and ``bist_fail`` is then high if any macro failed. The ``BIST_FAIL``
 register names the failing macros (bits 15 to 0 for the sample macros, bits 19
 to 16 for the pixel banks). Both results hold until the next BIST start or core

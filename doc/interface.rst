@@ -103,7 +103,9 @@ Sample stream
 A beat is transferred in a cycle in which ``smp_valid`` and ``smp_ready`` are
 both high. An event is 2,048 beats, channel by channel, 64 beats per channel,
 and its first beat has ``smp_first`` high. ``smp_ready`` is high only during a
-load phase and never while the core is in reset.
+load phase and never while the core is in reset. For the first load of a frame
+it rises 16 ``clk`` cycles after the request of the ``START`` write (see
+AXI4-Lite).
 
 The block aligns to events by ``smp_first``. At the start of each load phase it
 waits for an event start: beats accepted without ``smp_first`` are discarded.
@@ -121,25 +123,30 @@ A pixel is transferred in a cycle in which ``pix_valid`` and ``pix_ready`` are
 both high. A tile is 2,048 beats in the order of ``p = 256 col + row``, and
 ``pix_last`` is high with pixel 2,047. ``pix_data``, ``pix_last`` and
 ``pix_valid`` hold while ``pix_valid`` is high and ``pix_ready`` is low.
-``pix_valid`` is low while the core is in reset. The next tile's load starts
-after the last beat of a tile is accepted.
+``pix_valid`` is low while the core is in reset. For the next tile's load,
+``smp_ready`` rises 7 ``clk`` cycles after the tile's last pixel is accepted.
 
 AXI4-Lite
 ~~~~~~~~~
 
 The slave takes one write and one read at a time. A write needs both the
-address and the data before it is performed, in any order. Every response
-follows its request by at least one cycle. ``wstrb`` is ignored, so every
-write writes the whole register. Reads of an unmapped or unaligned address, and writes
+address and the data before it is performed, in any order. Its request is the
+``aclk`` edge that completes the later of the two handshakes, and the latencies
+of a write are counted in ``clk`` cycles from that edge. Every response follows
+its request by at least one cycle. ``wstrb`` is ignored, so every write writes
+the whole register. Reads of an unmapped or unaligned address, and writes
 of an unmapped, unaligned or read-only address, get SLVERR and change nothing
 (read data 0). Field bits above a register's fields are ignored on write and
 read as 0, and the range checks look at the field bits only.
 All handshakes (``awready``, ``wready``, ``bvalid``, ``arready``, ``rvalid``)
 are low while ``aresetn`` is asserted and in the cycle after.
 
-A write to ``CTRL`` completes only after the core has taken or refused the
-request, so its B response tells the outcome. A write that reaches core state
-while the core is in reset gets SLVERR.
+A write of ``START`` or ``BIST_START`` to ``CTRL`` completes only after the
+core has taken or refused the request, so its B response tells the outcome.
+While the core is out of reset, ``bvalid`` rises at most 8 ``clk`` cycles after
+the request. While ``STATUS.CORE_RESET`` is high the write gets SLVERR without
+reaching the core, and ``bvalid`` rises 2 ``clk`` cycles after the request, as
+for every other write.
 
 Registers
 ---------
@@ -165,7 +172,7 @@ Registers
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0 after ``rst_n``
      - [0] ``BUSY``, [1] ``BIST_BUSY``, [2] ``BIST_DONE``, [3] ``BIST_FAIL``, [4] ``WIN_OVF``, [5] ``SMP_RESYNC``, [6] ``CORE_RESET``
    * - 0x010
      - ``IRQ_ENABLE``
@@ -230,7 +237,7 @@ Registers
    * - 0x140
      - ``BIST_FAIL``
      - RO
-     - 0
+     - 0 after ``rst_n``
      - [15:0] sample macro ``4 p + bank`` of partition ``p``, [19:16] pixel bank
 
 Unused bits read 0. A write of ``ANGLE_COUNT`` or ``TILE_COUNT`` outside 1 to 16,
@@ -245,8 +252,10 @@ until the next BIST start or core reset. ``irq`` is high, one ``aclk`` cycle lat
 any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. Tile done is set when a tile's last pixel is
 accepted, frame done with the last tile's, BIST done when ``bist_done`` rises.
 Each event is taken at the ``clk`` edge of its cause, so a core reset that
-asserts at that edge or later never loses it. Events are lost only while
-``aresetn`` is asserted.
+asserts at that edge or later never loses it. A read of ``IRQ_STATUS`` whose
+address is taken 4 ``clk`` cycles or more after the event's edge returns its
+bit, and an enabled event raises ``irq`` at most 6 ``clk`` cycles after that
+edge. Events are lost only while ``aresetn`` is asserted.
 
 Requests that meet
 ------------------
@@ -298,16 +307,17 @@ during a reset.
      - Effect
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Sequencer, partitions, stream interfaces, BIST and core status go idle.
-       The frame and any transfer in flight are dropped, ``smp_ready`` and
-       ``pix_valid`` are low, and a pending ``CTRL`` write gets SLVERR. The
-       register file keeps its values, so the next start uses what a read
-       returns.
+     - Sequencer, partitions, stream interfaces, BIST and core status go idle,
+       and ``STATUS.WIN_OVF`` and ``STATUS.SMP_RESYNC`` clear. The frame and
+       any transfer in flight are dropped, ``smp_ready`` and ``pix_valid`` are
+       low, and a pending ``CTRL`` write gets SLVERR. The register file keeps
+       its values, so the next start uses what a read returns.
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - The register file returns to its reset values and any AXI transfer is
-       dropped without a response. A running frame keeps its shadow and
-       finishes. ``IRQ_STATUS`` is cleared.
+       dropped without a response. ``STATUS`` and ``BIST_FAIL`` show the
+       core's state, which ``aresetn`` leaves as it is, and a running frame
+       keeps its shadow and finishes. ``IRQ_STATUS`` is cleared.
 
 Both lengths cover the two synchronizer edges, one cycle of the other clock for
 the crossing status, and the deepest pipeline that must empty. With both

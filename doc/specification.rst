@@ -113,7 +113,8 @@ Phases of one angle:
 
 The first command of an angle is issued in the cycle after the last beat is
 accepted. The compute phase ends with the last command's eight-cycle slot, and the next
-load starts after a drain of 26 cycles, 34 cycles after the last command. One
+load starts after a drain of 26 cycles, 34 cycles after the last command. After
+a tile's last angle, ``pix_valid`` rises 32 cycles after the last command. One
 angle takes 2,048 + 16,384 + 26 = 18,458 cycles from its first accepted beat to
 the next angle's first accepted beat when neither stream stalls. With L lanes
 the compute phase takes 8 x 8 x ceil(256 / L) cycles (5,504 at L = 3).
@@ -246,7 +247,10 @@ weight index ``j`` is the number of ``m`` in 1 to 8 with
 Arithmetic of a lane
 --------------------
 
-Samples are ``{Q[15:0], I[15:0]}`` in two's complement. For one lane and
+Samples are complex baseband ``I + jQ``, packed as ``{Q[15:0], I[15:0]}`` in
+two's complement. The front end must mix down with ``exp(-j 2 pi f_c t)`` at
+the carrier frequency ``f_c``, because the rotation by ``ph`` then brings every
+channel's echo into phase. For one lane and
 channel, with ``s0 = s[k]``, ``s1 = s[k + 1]``, ``c = cos(ph)``,
 ``s = sin(ph)`` and weight ``w``, each step is exact in the widths given, with
 ``>>>`` an arithmetic shift that rounds toward minus infinity:
@@ -382,8 +386,11 @@ first access and lowers it two idle cycles after the last, and the collar holds
 A_MEN and A_BIST_MEN low in the cycles on both sides of each edge, as the macro
 requires. A core reset in mid-run clears A_BIST_MEN at once and A_BIST_EN at the
 next ``clk`` edge, so an aborted run keeps the idle cycle before its edge and the
-edge comes from a clock. A run takes 10 x 512 accesses plus 8 cycles. ``bist_done`` then rises
-and stays high, and ``bist_fail`` is the OR of the 20 fail bits.
+edge comes from a clock. A run takes 10 x 512 accesses plus 8 cycles.
+``bist_done`` rises 5,131 ``clk`` cycles after the first ``clk`` edge that
+samples ``rst_n`` high with ``bist_mode`` high, or 5,132 after the request of a
+``BIST_START`` write (the ``aclk`` edge that completes the later of its address
+and data handshakes), and stays high. ``bist_fail`` is the OR of the 20 fail bits.
 
 Floorplan
 ---------
