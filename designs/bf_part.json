@@ -58,7 +58,7 @@
       "+test=bist_fault +sram_fault=u_part2 +sram_fault_low=u_part1",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_min +seed=1",
+      "+test=reset_min,reset_bist,reset_events +seed=1",
       "+test=window_overflow",
       "+test=tiles2"
     ],

@@ -557,19 +557,17 @@ two flops of each ``bf_reset_sync`` are left off the chains.
    * - Chains
      - Scan ports
      - Clock
-     - Flops (runs partition-2 and top-3)
    * - partition chains 0 to 3, in each ``u_partN``
      - ``scan_in[4N+k]``, ``scan_out[4N+k]`` at the top
      - ``clk``
-     - 766 each
    * - top chains 16 to 18
      - ``scan_in[16]`` to ``scan_in[18]``
      - ``clk``
-     - 1,082 each
    * - top chain 19
      - ``scan_in[19]``, ``scan_out[19]``
      - ``aclk``
-     - 837
+
+The integration notes (Test) give each chain's length in the handed-over build.
 
 Flops are replaced by sg13g2_sdfrbpq_1 before the power grid is built and
 stitched by location after global placement. Each chain takes an equal share of

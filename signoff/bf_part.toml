@@ -39,7 +39,7 @@ files = ["rtl/bf_axil_regs.sv", "rtl/bf_ctrl.sv", "rtl/bf_sample_in.sv", "rtl/bf
         "tb/bf_tb.sv", "tb/bf_compute_gate_check.sv"]
 plusargs = ["+test=workload", "+test=angles16", "+test=backpressure", "+test=axi", "+test=bist_mode",
            "+test=bist_reg", "+test=bist_fault +sram_fault=u_part2 +sram_fault_low=u_part1",
-           "+test=reset_core", "+test=reset_axi", "+test=reset_min +seed=1",
+           "+test=reset_core", "+test=reset_axi", "+test=reset_min,reset_bist,reset_events +seed=1",
            "+test=window_overflow", "+test=tiles2"]
 
 [[mode]]

@@ -58,7 +58,7 @@ files = ["tb/bf_axi_bfm.sv", "tb/bf_sample_source.sv", "tb/bf_pixel_sink.sv", "t
         "tb/bf_compute_gate_check.sv"]
 plusargs = ["+test=workload", "+test=angles16", "+test=backpressure", "+test=axi", "+test=bist_mode",
            "+test=bist_reg", "+test=bist_fault +sram_fault=u_part2 +sram_fault_low=u_part1",
-           "+test=reset_core", "+test=reset_axi", "+test=reset_min +seed=1",
+           "+test=reset_core", "+test=reset_axi", "+test=reset_min,reset_bist,reset_events +seed=1",
            "+test=window_overflow", "+test=tiles2"]
 
 [[mode]]

@@ -6,7 +6,9 @@
 // State that a bench gives every macro model. core_reset is set for each clock edge at which the
 // synchronized core reset has held the block's registers clear for the whole cycle before it, where
 // the interface specification (section Resets) has the partitions, the pixel path and BIST idle.
-// A bench that never sets it judges nothing by it.
+// A bench that never sets it judges nothing by it. errors counts every rule that a model finds
+// broken, the access rule around A_BIST_EN included, and the bench's verdict reads it: the models
+// print their findings instead of calling $error, which would stop a Verilator run before the verdict.
 package bf_sram_model_state;
   bit    core_reset = 0;
   int      errors = 0;
@@ -49,6 +51,21 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   realtime     last_access_time = -1.0e9;
 
   assign A_DOUT = read_data;
+
+  // a broken rule: counted for the bench's verdict where the bench keeps the state, else $error
+  function automatic void rule_broken(string message);
+`ifndef SRAM_MODEL_NO_RESET_CHECK
+    bf_sram_model_state::errors++;
+    if (bf_sram_model_state::errors == 1) begin
+      bf_sram_model_state::first_error = message;
+      bf_sram_model_state::first_error_time = $realtime;
+    end
+    if (bf_sram_model_state::errors <= 40)
+      $display("ERROR %0t: %s", $realtime, message);
+`else
+    $error("%s", message);
+`endif
+  endfunction
 
   function automatic bit inside_scope(string path, string scope);
     if (scope.len() == 0)
@@ -108,29 +125,22 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   // until the core reset has acted.
   always @(A_BIST_EN) begin
     enable_change_time = $realtime;
-    assert ($realtime < 16 * period_ns || $realtime - last_access_time > 0.5 * period_ns)
-      else $error("%m: access at %0.3f ns, in the cycle before A_BIST_EN changed to %0d at %0.3f ns",
-                  last_access_time, A_BIST_EN, $realtime);
+    if (!($realtime < 16 * period_ns || $realtime - last_access_time > 0.5 * period_ns))
+      rule_broken($sformatf("%m: access at %0.3f ns, in the cycle before A_BIST_EN changed to %0d at %0.3f ns",
+                            last_access_time, A_BIST_EN, $realtime));
   end
 
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     if (A_MEN || A_BIST_MEN) begin
 `ifndef SRAM_MODEL_NO_RESET_CHECK
-      if (bf_sram_model_state::core_reset) begin
-        bf_sram_model_state::errors++;
-        if (bf_sram_model_state::errors == 1) begin
-          bf_sram_model_state::first_error = $sformatf("%m: A_MEN %0d A_BIST_MEN %0d while the core reset holds the block idle",
-                                                        A_MEN, A_BIST_MEN);
-          bf_sram_model_state::first_error_time = $realtime;
-        end
-      end
-      assert (!bf_sram_model_state::core_reset)
-        else $error("%m: access at %0.3f ns, while the core reset holds the block idle", $realtime);
+      if (bf_sram_model_state::core_reset)
+        rule_broken($sformatf("%m: access at %0.3f ns (A_MEN %0d A_BIST_MEN %0d), while the core reset holds the block idle",
+                              $realtime, A_MEN, A_BIST_MEN));
 `endif
       last_access_time = $realtime;
-      assert ($realtime < 16 * period_ns || $realtime - enable_change_time > 1.5 * period_ns)
-        else $error("%m: access at %0.3f ns, in the cycle after A_BIST_EN changed at %0.3f ns",
-                    $realtime, enable_change_time);
+      if (!($realtime < 16 * period_ns || $realtime - enable_change_time > 1.5 * period_ns))
+        rule_broken($sformatf("%m: access at %0.3f ns, in the cycle after A_BIST_EN changed at %0.3f ns",
+                              $realtime, enable_change_time));
     end
   end
 

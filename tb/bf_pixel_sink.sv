@@ -147,7 +147,15 @@ module bf_pixel_sink (
     end
   end
 
-  always @(posedge clk_drive)
-    pix_ready = (stall_percent == 0) || (next_random() % 100 >= stall_percent);
+  // with hold_last set, pix_ready stays low while the next pixel to transfer is a tile's last one,
+  // so that a bench can choose the cycle of that transfer by clearing the flag
+  bit          hold_last = 0;
+
+  always @(posedge clk_drive) begin
+    bit ready;
+
+    ready = (stall_percent == 0) || (next_random() % 100 >= stall_percent);
+    pix_ready = ready && !(hold_last && active && pixel % PIXELS == PIXELS - 1);
+  end
 
 endmodule

@@ -225,11 +225,21 @@ module bf_tb;
     .pix_ready  (pix_ready)
   );
 
+  // offsets of rst_n against an event in reset_events: from the cycle FIRST_OFFSET before the event's
+  // cycle to LAST_OFFSET after it, and a shorter sweep for the first tile of a two-tile frame
+  localparam int FIRST_OFFSET = -4;
+  localparam int LAST_OFFSET = 3;
+  localparam int RESET_EVENT_OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1;
+  localparam int FIRST_OFFSET_TILE0 = -2;
+  localparam int LAST_OFFSET_TILE0 = 1;
+  localparam int RESET_EVENT_OFFSETS_TILE0 = LAST_OFFSET_TILE0 - FIRST_OFFSET_TILE0 + 1;
+
   // errors
   int      errors = 0;
   string   first_error;
   realtime first_error_time;
   string test_name = "workload";
+  string tests[$];
   int unsigned seed = 1;
   int unsigned random_state;
   longint watchdog_cycles = 400_000;
@@ -304,6 +314,18 @@ module bf_tb;
 
   // a run's cycles without stalls, from the frames that it runs, with a quarter more and 10,000
   // cycles for its register traffic, resets and BIST
+  // +test may list several tests, separated by commas, which run one after the other
+  function automatic void split_tests(string list, ref string tests[$]);
+    int start = 0;
+    tests.delete();
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        tests.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
   function automatic longint watchdog_for(string test);
     longint cycles;
 
@@ -320,6 +342,9 @@ module bf_tb;
       "reset_min":       cycles = 5 * FRAME_CYCLES;
       "window_overflow": cycles = 2 * FRAME_CYCLES;
       "tiles2":          cycles = 2 * (2 * ANGLE_CYCLES + PIXELS);
+      "reset_bist":      cycles = 11 * BIST_CYCLES;
+      "reset_events":    cycles = (RESET_EVENT_OFFSETS + RESET_EVENT_OFFSETS_TILE0 + 1) * FRAME_CYCLES
+                                  + (RESET_EVENT_OFFSETS + 1) * BIST_CYCLES;
       default:           cycles = -1;
     endcase
     return (cycles < 0) ? -1 : cycles + cycles / 4 + 10_000;
@@ -339,6 +364,8 @@ module bf_tb;
   int core_release_samples = 0;
   bit idle_expected = 0;
   bit bist_done_sticky = 0;
+  // set while a BIST_START write is outstanding, which may let bist_done fall
+  bit bist_start_pending = 0;
 
   always @(posedge clk_sample) begin
     if (!rst_n) begin
@@ -355,11 +382,49 @@ module bf_tb;
     else if (idle_expected && (smp_ready || pix_valid))
       fail($sformatf("smp_ready %0d pix_valid %0d with no frame started", smp_ready, pix_valid));
 
+    if (bist_start_pending)
+      bist_done_sticky = 0;
     if (bist_done_sticky && !bist_done)
       fail("bist_done fell without a BIST start or core reset");
-    if (bist_done && rst_n)
+    if (bist_done && rst_n && !bist_start_pending)
       bist_done_sticky = 1;
   end
+
+  // the causes of the interrupt events and the CTRL requests as the ports show them, whatever rst_n
+  // does: the clk cycle whose closing edge transfers a tile's last pixel (pix_valid, pix_ready and
+  // pix_last sampled high), the first cycle in which bist_done is high after a low (it rose at the edge
+  // that opened the cycle), and the clk cycle of the last AW and W handshakes (an aclk edge follows
+  // the clk edge that opens the cycle by 0.3 ns)
+  longint last_pixel_cycle = -1;
+  longint bist_done_rise_cycle = -1;
+  logic   bist_done_before = 0;
+  longint aw_handshake_cycle = -1;
+  longint w_handshake_cycle = -1;
+
+  always @(posedge clk_sample) begin
+    if (pix_valid === 1'b1 && pix_ready === 1'b1 && pix_last === 1'b1)
+      last_pixel_cycle = cycle;
+    if (bist_done === 1'b1 && bist_done_before !== 1'b1)
+      bist_done_rise_cycle = cycle;
+    bist_done_before = bist_done;
+  end
+
+  always @(posedge aclk_sample) begin
+    if (aresetn && s_axi_awvalid && s_axi_awready)
+      aw_handshake_cycle = cycle;
+    if (aresetn && s_axi_wvalid && s_axi_wready)
+      w_handshake_cycle = cycle;
+  end
+
+  function automatic void forget_request();
+    aw_handshake_cycle = -1;
+    w_handshake_cycle = -1;
+  endfunction
+
+  // the cycle of a write's request: its later handshake
+  function automatic longint request_cycle();
+    return (aw_handshake_cycle > w_handshake_cycle) ? aw_handshake_cycle : w_handshake_cycle;
+  endfunction
 
   // core reset as the macros see it
   // bf_reset_sync asserts the core reset after the second clk edge that samples rst_n low, and
@@ -638,6 +703,32 @@ module bf_tb;
     source.aligned = 0;
     repeat (length) @(posedge clk_drive);
     rst_n = 1;
+    sink.stop();
+    idle_expected = 1;
+  endtask
+
+  // rst_n low from the middle of clk cycle target (half a period and 0.2 ns after the edge that opens
+  // it) for length cycles, so that the pin is first sampled low at the edge that closes the cycle.
+  // With mode_in_reset 0 or 1, bist_mode takes that value while the pin is low.
+  longint core_release_cycle = -1;
+
+  task automatic core_reset_in_cycle(longint target, int length, int mode_in_reset = -1);
+    if (cycle >= target)
+      fail($sformatf("bench: rst_n asked for cycle %0d in cycle %0d", target, cycle));
+    while (cycle < target)
+      @(posedge clk_drive);
+    @(negedge clk);
+    #(0.2);
+    rst_n = 0;
+    bist_done_sticky = 0;
+    source.aligned = 0;
+    repeat (length / 2) @(negedge clk);
+    if (mode_in_reset >= 0)
+      bist_mode = mode_in_reset[0];
+    repeat (length - length / 2) @(negedge clk);
+    #(0.2);
+    rst_n = 1;
+    core_release_cycle = cycle;
     sink.stop();
     idle_expected = 1;
   endtask
@@ -1361,6 +1452,288 @@ module bf_tb;
                      source.first_cycle[case_angles], sink.tile_end_cycle[0]));
   endtask
 
+  // core reset during memory BIST
+  // The macro allows no access in the cycle before or after an A_BIST_EN edge, and rst_n may come at
+  // any time, with BIST going idle, so a run that a core reset ends must keep the rule as a run's end
+  // does; the SRAM models judge it. After each aborted run BIST is idle (STATUS, BIST_FAIL, bist_done,
+  // no BIST done event), and a whole run afterwards passes in the same number of cycles.
+  int sram_errors_seen = 0;
+
+  task automatic check_bist_idle(string what);
+    wait_core_ready();
+    $display("reset_bist: %s: %0d errors from the SRAM models", what, bf_sram_model_state::errors - sram_errors_seen);
+    sram_errors_seen = bf_sram_model_state::errors;
+    clock_cycles(16);
+    check_register(ADDRESS_STATUS, 32'h0, 32'h7f, what);
+    check_register(ADDRESS_BIST_FAIL, 32'h0, 32'hffff_ffff, what);
+    check_register(ADDRESS_IRQ_STATUS, 32'h0, 32'hffff_ffff, what);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_done %0d bist_fail %0d after the core reset", what, bist_done, bist_fail));
+  endtask
+
+  // a BIST_START write after an earlier run, whose bist_done may fall before the response
+  task automatic write_bist_start(string what);
+    bist_start_pending = 1;
+    write_register(ADDRESS_CTRL, BIST_START, OKAY, what);
+    bist_start_pending = 0;
+  endtask
+
+  // bist_done high; bist_done_rise_cycle is read after the sample that saw it
+  task automatic wait_bist_done(string what);
+    `WAIT_FOR(bist_done === 1'b1, 2 * BIST_CYCLES, what)
+    #(1.0);
+  endtask
+
+  // a whole run's end: no fail, BIST done in STATUS and IRQ_STATUS, which is then cleared
+  task automatic check_bist_passed(string what);
+    if (bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_fail is high", what));
+    check_register(ADDRESS_STATUS, 32'h4, 32'h7f, what);
+    check_register(ADDRESS_BIST_FAIL, 32'h0, 32'hffff_ffff, what);
+    wait_register(ADDRESS_IRQ_STATUS, 32'h4, 8, {what, " BIST done event"});
+    write_register(ADDRESS_IRQ_STATUS, 32'h7, OKAY, {what, " clear BIST done"});
+  endtask
+
+  // a whole run from CTRL.BIST_START, its length counted from the request
+  task automatic bist_start_whole(string what, output longint delta);
+    longint request;
+
+    bist_done_rise_cycle = -1;
+    forget_request();
+    write_bist_start(what);
+    request = request_cycle();
+    wait_bist_done(what);
+    delta = bist_done_rise_cycle - request;
+    $display("reset_bist: %s: bist_done rose %0d cycles after the BIST_START request", what, delta);
+    check_bist_passed(what);
+  endtask
+
+  // a run from bist_mode at the release of a core reset, its length counted from the cycle in which
+  // rst_n rose; the run has been started by the caller
+  task automatic bist_mode_whole(string what, output longint delta);
+    wait_bist_done(what);
+    delta = bist_done_rise_cycle - core_release_cycle;
+    $display("reset_bist: %s: bist_done rose %0d cycles after rst_n rose", what, delta);
+    check_bist_passed(what);
+  endtask
+
+  // a BIST_START write and rst_n from the middle of the cycle point cycles after its request, which
+  // may come before the core has taken the write (SLVERR then) or after (OKAY)
+  task automatic bist_start_reset(int point, string what);
+    logic [1:0] response;
+    bit         completed;
+    longint     request;
+
+    bist_done_rise_cycle = -1;
+    forget_request();
+    bist_start_pending = 1;
+    fork
+      begin
+        axi.write(ADDRESS_CTRL, BIST_START, response, completed);
+        bist_start_pending = 0;
+      end
+      begin
+        wait (aw_handshake_cycle >= 0 && w_handshake_cycle >= 0);
+        request = request_cycle();
+        core_reset_in_cycle(request + point, 8);
+      end
+    join
+    $display("reset_bist: %s: rst_n fell in cycle %0d after the BIST_START request, response %0d", what, point, response);
+    if (!completed || !(response inside {OKAY, SLVERR}))
+      fail($sformatf("%s: BIST_START completed %0d with response %0d", what, completed, response));
+    if (bist_done_rise_cycle >= 0)
+      fatal($sformatf("bench: %s: bist_done rose before the core reset", what));
+  endtask
+
+  task automatic test_reset_bist();
+    longint delta;
+    longint after;
+    longint mode_delta;
+    int     points [4];
+
+    // a run listed after another starts from a clear IRQ_STATUS
+    write_register(ADDRESS_IRQ_STATUS, 32'h7, OKAY, "IRQ_STATUS clear before reset_bist");
+
+    // a whole run gives the run's length from the request
+    bist_start_whole("first BIST_START run", delta);
+
+    // runs from CTRL.BIST_START: at the run's start, two random points and near its end
+    points[0] = random_range(1, 12);
+    points[1] = random_range(13, int'(delta) - 30);
+    points[2] = random_range(13, int'(delta) - 30);
+    points[3] = random_range(int'(delta) - 24, int'(delta) - 3);
+    foreach (points[index]) begin
+      string what;
+
+      what = $sformatf("BIST_START run %0d", index);
+      bist_start_reset(points[index], what);
+      check_bist_idle({what, " after rst_n"});
+    end
+    bist_start_whole("BIST_START run after the aborted ones", after);
+    if (after != delta)
+      fail($sformatf("BIST_START run after the aborted ones took %0d cycles, the first %0d", after, delta));
+
+    // runs from bist_mode at the release of rst_n
+    core_reset_in_cycle(cycle + 2, 8, 1);
+    wait_status_bit(BIST_BUSY, 1, 20, "bist_mode run");
+    bist_mode_whole("first bist_mode run", mode_delta);
+
+    points[0] = random_range(1, 12);
+    points[1] = random_range(13, int'(mode_delta) - 30);
+    points[2] = random_range(int'(mode_delta) - 24, int'(mode_delta) - 3);
+    for (int index = 0; index < 3; index++) begin
+      string what;
+
+      what = $sformatf("bist_mode run %0d", index);
+      core_reset_in_cycle(cycle + 2, 8, 1);
+      bist_done_rise_cycle = -1;
+      // the last run's reset keeps bist_mode high, so its release starts the next run at once
+      core_reset_in_cycle(core_release_cycle + points[index], 8, (index == 2) ? 1 : 0);
+      $display("reset_bist: %s: rst_n fell in cycle %0d after the run's release", what, points[index]);
+      if (bist_done_rise_cycle >= 0)
+        fatal($sformatf("bench: %s: bist_done rose before the core reset", what));
+      if (index < 2) begin
+        check_bist_idle({what, " after rst_n"});
+      end else begin
+        wait_core_ready();
+        $display("reset_bist: %s after rst_n: %0d errors from the SRAM models", what, bf_sram_model_state::errors - sram_errors_seen);
+        sram_errors_seen = bf_sram_model_state::errors;
+        check_register(ADDRESS_STATUS, 32'h2, 32'h7f, {what, " after rst_n, with the next run"});
+      end
+    end
+    bist_mode_whole("bist_mode run after the aborted ones", after);
+    if (after != mode_delta)
+      fail($sformatf("bist_mode run after the aborted ones took %0d cycles, the first %0d", after, mode_delta));
+
+    core_reset_in_cycle(cycle + 2, 8, 0);
+    check_bist_idle("after bist_mode");
+  endtask
+
+  // interrupt events against a core reset just after them
+  // rst_n acts at the second clk edge after the pin falls, and the register file keeps IRQ_STATUS, so an
+  // event whose cause the ports show at an edge up to that second edge sets its bit. With the pin low
+  // from the middle of cycle P, the edges after it are P + 1 and P + 2.
+  logic [31:0] events_enable = 0;
+
+  task automatic check_event_bits(string what, logic [31:0] expected);
+    logic [31:0] data;
+
+    clock_cycles(20);
+    // a set bit crosses to aclk in a few cycles
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_register(ADDRESS_IRQ_STATUS, data, what);
+      if (data === expected)
+        break;
+    end
+    $display("reset_events: %s: IRQ_STATUS expected 0x%0h, read 0x%0h (cycle %0d)", what, expected, data, cycle);
+    if (data !== expected)
+      fail($sformatf("%s: IRQ_STATUS reads 0x%0h, expected 0x%0h", what, data, expected));
+    check_irq(|(data & events_enable), what);
+    write_register(ADDRESS_IRQ_STATUS, 32'h7, OKAY, {what, ": clear IRQ_STATUS"});
+    check_register(ADDRESS_IRQ_STATUS, 32'h0, 32'hffff_ffff, {what, ": cleared"});
+    check_irq(0, {what, ": cleared"});
+  endtask
+
+  // a frame whose first tile's last pixel is held until cycle R, whose closing edge transfers it, with
+  // rst_n low from the middle of cycle R + offset; tile done is expected, and frame done too for the
+  // frame's last tile, when the ports showed the transfer
+  task automatic pixel_against_reset(int offset, bit last_tile);
+    longint      ready_cycle;
+    logic [31:0] expected;
+    string       what;
+    string       tile;
+
+    tile = "tile 0 of FRAME 0x0201";
+    if (last_tile)
+      tile = "last tile of FRAME 0x0101";
+    what = $sformatf("%s, rst_n low in cycle R%0s%0d", tile, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+    sink.hold_last = 1;
+    last_pixel_cycle = -1;
+    start_frame();
+    `WAIT_FOR(pix_valid === 1'b1 && pix_last === 1'b1 && pix_ready === 1'b0, frame_cycles(1), {what, ": last pixel held"})
+    ready_cycle = cycle + 1 - FIRST_OFFSET;
+    fork
+      begin
+        while (cycle < ready_cycle - 1)
+          @(posedge clk_drive);
+        @(negedge clk);
+        sink.hold_last = 0;
+      end
+      core_reset_in_cycle(ready_cycle + offset, 8);
+    join
+    wait_core_ready();
+    if (last_pixel_cycle >= 0 && last_pixel_cycle != ready_cycle)
+      fatal($sformatf("bench: %s: the last pixel went in cycle %0d, R is %0d", what, last_pixel_cycle, ready_cycle));
+    expected = (last_pixel_cycle < 0) ? 32'h0 : last_tile ? 32'h3 : 32'h1;
+    check_event_bits(what, expected);
+    check_status_bit(BUSY, 0, what);
+  endtask
+
+  // a BIST run with rst_n low from the middle of cycle D + offset, where bist_done rises at edge D, delta
+  // cycles after the BIST_START request as a whole run measured it: BIST done is expected when D is at
+  // or before the second edge after the pin falls, D + offset + 2
+  task automatic bist_against_reset(int offset, longint delta);
+    longint      rise;
+    logic [31:0] expected;
+    string       what;
+
+    what = $sformatf("BIST, rst_n low in cycle D%0s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+    bist_done_rise_cycle = -1;
+    forget_request();
+    write_bist_start(what);
+    rise = request_cycle() + delta;
+    core_reset_in_cycle(rise + offset, 8);
+    wait_core_ready();
+    // the port shows bist_done from edge D until the reset clears it just after edge D + offset + 2
+    if (bist_done_rise_cycle >= 0 && bist_done_rise_cycle != rise)
+      fail($sformatf("%s: bist_done rose at edge %0d, %0d after the request; a whole run took %0d",
+                     what, bist_done_rise_cycle, bist_done_rise_cycle - request_cycle(), delta));
+    if (bist_done_rise_cycle < 0 && offset >= -1)
+      fail($sformatf("%s: bist_done never rose, due at edge %0d", what, rise));
+    expected = (rise <= rise + offset + 2) ? 32'h4 : 32'h0;
+    check_event_bits(what, expected);
+  endtask
+
+  task automatic test_reset_events();
+    longint delta;
+
+    load_case("short");
+    program_case();
+    events_enable = 32'h3;
+    write_register(ADDRESS_IRQ_ENABLE, events_enable, OKAY, "IRQ_ENABLE");
+    write_register(ADDRESS_IRQ_STATUS, 32'h7, OKAY, "IRQ_STATUS clear before reset_events");
+
+    // the last pixel of a one-tile frame: tile done and frame done
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+      pixel_against_reset(offset, 1);
+
+    // the last pixel of the first tile of two: tile done alone
+    write_register(ADDRESS_FRAME, 32'h0201, OKAY, "FRAME two tiles");
+    case_tiles = 2;
+    for (int offset = FIRST_OFFSET_TILE0; offset <= LAST_OFFSET_TILE0; offset++)
+      pixel_against_reset(offset, 0);
+    write_register(ADDRESS_FRAME, 32'h0101, OKAY, "FRAME one tile");
+    case_tiles = 1;
+
+    // the rise of bist_done, after a whole run has given its edge
+    events_enable = 32'h7;
+    write_register(ADDRESS_IRQ_ENABLE, events_enable, OKAY, "IRQ_ENABLE");
+    bist_done_rise_cycle = -1;
+    forget_request();
+    write_bist_start("BIST_START, whole run");
+    wait_bist_done("BIST, whole run");
+    delta = bist_done_rise_cycle - request_cycle();
+    $display("reset_events: bist_done rose %0d cycles after the BIST_START request", delta);
+    check_event_bits("BIST, whole run", 32'h4);
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+      bist_against_reset(offset, delta);
+
+    // a frame after all of it
+    sink.hold_last = 0;
+    start_frame();
+    wait_frame();
+  endtask
+
   // sequence
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -1372,9 +1745,13 @@ module bf_tb;
     source.seed(next_random());
     sink.seed(next_random());
 
-    if (watchdog_for(test_name) < 0)
-      fatal($sformatf("unknown test %s", test_name));
-    watchdog_cycles = watchdog_for(test_name);
+    split_tests(test_name, tests);
+    watchdog_cycles = 0;
+    foreach (tests[index]) begin
+      if (watchdog_for(tests[index]) < 0)
+        fatal($sformatf("unknown test %s", tests[index]));
+      watchdog_cycles += watchdog_for(tests[index]);
+    end
     $display("test %s, seed %0d, clk period %0.3f ns, L = %0d, %0d cycles an angle, watchdog after %0d cycles",
              test_name, seed, period_ns, LANES, ANGLE_CYCLES, watchdog_cycles);
 
@@ -1395,7 +1772,7 @@ module bf_tb;
     if (test_name != "bist_mode")
       wait_core_ready();
 
-    case (test_name)
+    foreach (tests[index]) case (tests[index])
       "workload":        test_workload();
       "angles16":        test_angles16();
       "backpressure":    test_backpressure();
@@ -1408,6 +1785,8 @@ module bf_tb;
       "reset_min":       test_reset_min();
       "window_overflow": test_window_overflow();
       "tiles2":          test_tiles2();
+      "reset_bist":      test_reset_bist();
+      "reset_events":    test_reset_events();
       default: ;
     endcase
 
