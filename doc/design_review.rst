@@ -24,8 +24,8 @@ the plan against the requirements.
    * - R2
      - A BIST start in mid-load or mid-compute breaks the A_BIST_EN rule and drops beats and pixels silently.
      - blocks a requirement
-     - A register start is taken only while idle with ``smp_ready`` and ``pix_valid`` low, else SLVERR. The collar drives A_BIST_EN from a register and holds the enables low around its edges.
-     - bench runs ``bist_reg``, ``bist_mode`` and ``bist_fault`` with the SRAM model's A_BIST_EN assertion (pass)
+     - A register start is taken only while idle with ``smp_ready`` and ``pix_valid`` low, else SLVERR. The collar drives A_BIST_EN from a register and holds the enables low around its edges, and a core reset clears A_BIST_EN a clock edge after the enables.
+     - bench runs ``bist_reg``, ``bist_mode``, ``bist_fault`` and ``reset_bist`` with the SRAM model's A_BIST_EN check (pass)
    * - R3
      - A reset of one domain alone leaves the shadow and the register file disagreeing, so the next start runs with other values than a read returns.
      - blocks a requirement

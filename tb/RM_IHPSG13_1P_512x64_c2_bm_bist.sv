@@ -12,6 +12,7 @@
 package bf_sram_model_state;
   bit    core_reset = 0;
   int      errors = 0;
+  int      bist_accesses [string];
   string   first_error;
   realtime first_error_time;
 endpackage
@@ -107,7 +108,12 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   end
 
   // bist port
+  // every access is counted by instance path, so that a bench can tell that each macro took a run
   always @(posedge A_BIST_CLK) begin
+`ifndef SRAM_MODEL_NO_RESET_CHECK
+    if (A_BIST_EN && A_BIST_MEN && $realtime >= 16 * period_ns)
+      bf_sram_model_state::bist_accesses[$sformatf("%m")]++;
+`endif
     if (A_BIST_EN && A_BIST_MEN && A_BIST_WEN) begin
       memory[A_BIST_ADDR] <= ((memory[A_BIST_ADDR] & ~A_BIST_BM) | (A_BIST_DIN & A_BIST_BM) | stuck[A_BIST_ADDR]) & ~stuck_low[A_BIST_ADDR];
       if (A_BIST_REN)

@@ -1097,6 +1097,25 @@ module bf_tb;
     wait_register(ADDRESS_IRQ_STATUS, 32'h3, 8, "second frame done");
   endtask
 
+  // each of the 20 macros took exactly one March run's accesses since the last check
+  task automatic check_bist_accesses(string what);
+    string path;
+    int    count;
+
+    for (int index = 0; index < 20; index++) begin
+      if (index < 16)
+        path = $sformatf("bf_tb.dut.u_part%0d.u_sample_mem.sample_bank[%0d].u_sram.u_macro", index / 4, index % 4);
+      else
+        path = $sformatf("bf_tb.dut.pixel_sram[%0d].u_sram.u_macro", index - 16);
+      count = bf_sram_model_state::bist_accesses.exists(path) ? bf_sram_model_state::bist_accesses[path] : 0;
+      if (count != 10 * 512)
+        fail($sformatf("%s: %s took %0d BIST accesses, a March run makes %0d", what, path, count, 10 * 512));
+    end
+    if (bf_sram_model_state::bist_accesses.size() != 20)
+      fail($sformatf("%s: %0d macros counted BIST accesses, expected 20", what, bf_sram_model_state::bist_accesses.size()));
+    bf_sram_model_state::bist_accesses.delete();
+  endtask
+
   task automatic test_bist_mode();
     longint release_cycle;
     longint done_cycle;
@@ -1116,6 +1135,7 @@ module bf_tb;
     check_register(ADDRESS_STATUS, 32'h4, 32'h7f, "bist_mode status");
     check_register(ADDRESS_BIST_FAIL, 0, 32'hffff_ffff, "bist_mode BIST_FAIL");
     wait_register(ADDRESS_IRQ_STATUS, 32'h4, 8, "bist_mode BIST done event");
+    check_bist_accesses("bist_mode");
 
     run_case("short");
     if (bist_done !== 1)
@@ -1124,6 +1144,7 @@ module bf_tb;
 
   task automatic test_bist_reg();
     bist_done_sticky = 0;
+    bf_sram_model_state::bist_accesses.delete();
     write_register(ADDRESS_CTRL, BIST_START, OKAY, "BIST_START while idle");
     check_status_bit(BIST_BUSY, 1, "BIST running");
     write_register(ADDRESS_CTRL, START, SLVERR, "START during BIST");
@@ -1134,6 +1155,7 @@ module bf_tb;
     check_register(ADDRESS_STATUS, 32'h4, 32'h7f, "bist_reg status");
     check_register(ADDRESS_BIST_FAIL, 0, 32'hffff_ffff, "bist_reg BIST_FAIL");
     wait_register(ADDRESS_IRQ_STATUS, 32'h4, 8, "bist_reg BIST done event");
+    check_bist_accesses("bist_reg");
 
     write_register(ADDRESS_CTRL, START | BIST_START, SLVERR, "START and BIST_START");
     check_register(ADDRESS_STATUS, 32'h4, 32'h7f, "after START and BIST_START");
