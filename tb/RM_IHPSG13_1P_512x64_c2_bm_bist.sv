@@ -107,12 +107,23 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     end
   end
 
+  // instance path without the escapes of a netlist's flattened names
+  string escaped_path;
+  string plain_path = "";
+
+  initial begin
+    escaped_path = $sformatf("%m");
+    for (int index = 0; index < escaped_path.len(); index++)
+      if (escaped_path[index] != "\\" && escaped_path[index] != " ")
+        plain_path = {plain_path, escaped_path.substr(index, index)};
+  end
+
   // bist port
   // every access is counted by instance path, so that a bench can tell that each macro took a run
   always @(posedge A_BIST_CLK) begin
 `ifndef SRAM_MODEL_NO_RESET_CHECK
     if (A_BIST_EN && A_BIST_MEN && $realtime >= 16 * period_ns)
-      bf_sram_model_state::bist_accesses[$sformatf("%m")]++;
+      bf_sram_model_state::bist_accesses[plain_path]++;
 `endif
     if (A_BIST_EN && A_BIST_MEN && A_BIST_WEN) begin
       memory[A_BIST_ADDR] <= ((memory[A_BIST_ADDR] & ~A_BIST_BM) | (A_BIST_DIN & A_BIST_BM) | stuck[A_BIST_ADDR]) & ~stuck_low[A_BIST_ADDR];

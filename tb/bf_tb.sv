@@ -1098,18 +1098,35 @@ module bf_tb;
   endtask
 
   // each of the 20 macros took exactly one March run's accesses since the last check
+  // Macros are found by the parts of their instance path that every form of the design keeps, since
+  // a flattened netlist renames the levels between.
+  function automatic bit path_has(string path, string part);
+    for (int start = 0; start + part.len() <= path.len(); start++)
+      if (path.substr(start, start + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic check_bist_accesses(string what);
-    string path;
+    string partition;
+    string bank;
+    int    found;
     int    count;
 
     for (int index = 0; index < 20; index++) begin
-      if (index < 16)
-        path = $sformatf("bf_tb.dut.u_part%0d.u_sample_mem.sample_bank[%0d].u_sram.u_macro", index / 4, index % 4);
-      else
-        path = $sformatf("bf_tb.dut.pixel_sram[%0d].u_sram.u_macro", index - 16);
-      count = bf_sram_model_state::bist_accesses.exists(path) ? bf_sram_model_state::bist_accesses[path] : 0;
-      if (count != 10 * 512)
-        fail($sformatf("%s: %s took %0d BIST accesses, a March run makes %0d", what, path, count, 10 * 512));
+      partition = (index < 16) ? $sformatf("u_part%0d", index / 4) : "dut";
+      bank = (index < 16) ? $sformatf("sample_bank[%0d]", index % 4) : $sformatf("pixel_sram[%0d]", index - 16);
+      found = 0;
+      count = 0;
+      foreach (bf_sram_model_state::bist_accesses[path]) begin
+        if (path_has(path, partition) && path_has(path, bank)) begin
+          found++;
+          count = bf_sram_model_state::bist_accesses[path];
+        end
+      end
+      if (found != 1 || count != 10 * 512)
+        fail($sformatf("%s: %s %s took %0d BIST accesses (%0d macros found), a March run makes %0d",
+                       what, partition, bank, count, found, 10 * 512));
     end
     if (bf_sram_model_state::bist_accesses.size() != 20)
       fail($sformatf("%s: %0d macros counted BIST accesses, expected 20", what, bf_sram_model_state::bist_accesses.size()));

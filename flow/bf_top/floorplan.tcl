@@ -67,11 +67,26 @@ set rows_needed [expr {$placed_area / $top_utilization}]
 set spine_length [expr {$pixel_halo + $sram_height + $pixel_gap + 2 * $block_height + $row_gap}]
 set spine_rows [expr {($spine_width - 2 * $spine_halo) * $spine_length}]
 set io_strip_rows [expr {max($io_strip_rows_min, int(ceil(($rows_needed - $spine_rows) / $core_width / $row_height)))}]
-set io_strip [expr {$io_strip_rows * $row_height}]
-
-set core_height [expr {ceil(($io_strip + $spine_length + $tm2_ring_clearance) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+proc die_height_for {strip_rows} {
+  global row_height spine_length tm2_ring_clearance margin_y
+  expr {ceil(($strip_rows * $row_height + $spine_length + $tm2_ring_clearance) / $row_height) * $row_height + 2 * $margin_y}
+}
+
+# The outline may not exceed the specification's die area, so the strip gives up rows that would take
+# it over, as long as the top's logic stays within its utilization tolerance.
+set rows_wanted $io_strip_rows
+while {$io_strip_rows > $io_strip_rows_min && $die_width * [die_height_for $io_strip_rows] > $die_area_max} {
+  incr io_strip_rows -1
+}
+set row_area [expr {$spine_rows + $io_strip_rows * $core_width * $row_height}]
+if {$placed_area / $row_area > $top_utilization + $top_utilization_tolerance} {
+  error [format "%d strip rows fit the outline, and the top's logic would fill its rows to %.3f" \
+    $io_strip_rows [expr {$placed_area / $row_area}]]
+}
+set io_strip [expr {$io_strip_rows * $row_height}]
+set die_height [die_height_for $io_strip_rows]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -90,7 +105,9 @@ note [format "busiest spine cut %d nets (%d at the partitions' pins, %d final su
 note [format "spine %.2f um wide, %.2f nets a track at its cut" $spine_width \
   [expr {$cut_count / (($spine_width - 2 * $spine_halo) * $vertical_tracks_per_um)}]]
 note [format "placed area %.0f um2 needs %.0f um2 of rows, spine %.0f um2, i/o strip %d rows" \
-  $placed_area $rows_needed $spine_rows $io_strip_rows]
+  $placed_area $rows_needed $spine_rows $rows_wanted]
+note [format "i/o strip %d rows within the outline's %.0f um2, rows filled to %.3f" \
+  $io_strip_rows $die_area_max [expr {$placed_area / $row_area}]]
 note [format "die %.2f x %.2f um, aspect ratio %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # later stages and the checks find the strip by this property

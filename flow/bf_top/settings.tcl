@@ -27,6 +27,9 @@ set spine_track_share 0.36
 # (spares at 2%); 1.36 gave 22 strip rows, which that placement filled to 55.6%
 set top_placement_growth 1.386
 set top_utilization 0.52
+set top_utilization_tolerance 0.03
+# the specification's largest outline of the top
+set die_area_max 7250000.0
 set io_strip_rows_min 8
 set pixel_halo 10.0
 set pixel_gap 20.0
@@ -84,7 +87,10 @@ set tap_length 10.0
 # and under 2% of the other (run top-16: 1.59%)
 set spare_area_growth 1.26
 set place_routability 0
-set place_density 0.52
+# Global placement comes before spares, port buffers and repair, which add about 6 points in both
+# regions. At 0.52 it filled the I/O strip to 50% and the spine to 45%, and the strip ended at 56%;
+# a target just above the average spreads the logic evenly (run release-1.2: 52% and 53%).
+set place_density 0.475
 set max_displacement {400 100}
 
 # repair
