@@ -113,13 +113,13 @@ must be held released (high) while shifting. The block has 20 chains, each with 
    * - 16 to 18
      - top
      - ``clk``
-     - 1,057 or 1,058 flops
+     - 1,058 flops each
    * - 19
      - top
      - ``aclk``
-     - 837 flops
+     - 836 flops
 
-Chain lengths are those of run release-1. Each level's build folder lists every
+Chain lengths are those of the handed-over build (run release-1.2). Each level's build folder lists every
 chain in shift order in ``scan_chains.csv``. Every ``scan_out`` is known after
 reset.
 
