@@ -2,19 +2,18 @@ name,figure,value
 bf_part,bench_angle_cycles,18458
 bf_part,bench_beamform_end_ns,155262
 bf_part,bench_beamform_start_ns,18501.5
-bf_part,cell_area_um2,375791
+bf_part,cell_area_um2,384765
 bf_part,core_area_um2,1.30874e+06
 bf_part,die_area_um2,1.31268e+06
-bf_part,excepted_endpoints,12
-bf_part,exceptions,7
-bf_part,hold_slack_ns,0.037443
-bf_part,max_delays_ns,4
+bf_part,excepted_endpoints,0
+bf_part,exceptions,4
+bf_part,hold_slack_ns,0.031002
 bf_part,period_ns,8.333
-bf_part,power_mw,63.5934
-bf_part,setup_slack_ns,0.458711
-bf_part,synth_cells,18419
-bf_part,timed_endpoints,16440
-bf_part,wire_length_um,1.26656e+06
+bf_part,power_mw,65.7678
+bf_part,setup_slack_ns,0.273604
+bf_part,synth_cells,18511
+bf_part,timed_endpoints,18702
+bf_part,wire_length_um,1.47373e+06
 bf_top,bench_angle_cycles,18458
 bf_top,bench_beamform_end_ns,155262
 bf_top,bench_beamform_start_ns,18501.5
