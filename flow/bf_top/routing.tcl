@@ -174,6 +174,10 @@ set eco_round_driver_passes {2}
 # buffers then get slew and capacitance repair (hold12972 drove 805 fF across the spine, run top-13).
 set eco_round_hold_modes {shift}
 set eco_round_nets_after_hold 1
+# With the top's logic spread evenly over the strip and the spine, the first round's incremental global
+# route sent 27 of its nets round the spine's crowded foot (run release-1.2, 20 allowed then), so the
+# bound on straightened nets is 40 here.
+set eco_round_detour_limit 40
 # The first round takes delay buffers off clk's chain at the port, and as many off aclk's, until the
 # partitions' registers meet the top's at the crossing on the extraction (run top-20: -0.72 to
 # -0.96 ns at the slow corner after a plan balanced on estimates).
