@@ -5,6 +5,24 @@ source [file join [file dirname [info script]] $level routing.tcl]
 open_checkpoint_corners 13_eco
 set block [ord::get_db_block]
 
+# A net that carries a port's name but is not that port's own net would be that port in the written
+# netlist, with a second driver. Splitting a shared output buffer left one behind: the net of port
+# s_axi_rdata[30] kept the name s_axi_rdata[22] (run release-1.2). Such a net takes the name of its
+# own port, or a name of no port when it has none.
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named eq "NULL" || $named eq [$bterm getNet]} continue
+  set ports [$named getBTerms]
+  if {[llength $ports] == 1 && [$block findNet [[lindex $ports 0] getName]] eq "NULL"} {
+    set name [[lindex $ports 0] getName]
+  } else {
+    set name [string map {[ _ ] {}} [$named getName]]_net
+    if {[$block findNet $name] ne "NULL"} { error "net [$named getName] carries a port's name, and $name is taken" }
+  }
+  puts "net [$named getName] of port(s) [lmap port $ports {$port getName}] renamed $name"
+  $named rename $name
+}
+
 # metal fill of the fill stage
 source [file join [file dirname [info script]] fill_load.tcl]
 read_fill_def $build_dir/fill.def
