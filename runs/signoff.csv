@@ -17,16 +17,16 @@ bf_part,wire_length_um,1.47373e+06
 bf_top,bench_angle_cycles,18458
 bf_top,bench_beamform_end_ns,155262
 bf_top,bench_beamform_start_ns,18501.5
-bf_top,cell_area_um2,509670
-bf_top,core_area_um2,6.9901e+06
-bf_top,die_area_um2,7.23098e+06
-bf_top,excepted_endpoints,28
-bf_top,exceptions,13
-bf_top,hold_slack_ns,0.032202
-bf_top,max_delays_ns,6
+bf_top,cell_area_um2,514812
+bf_top,core_area_um2,7.00329e+06
+bf_top,die_area_um2,7.24432e+06
+bf_top,excepted_endpoints,16
+bf_top,exceptions,10
+bf_top,hold_slack_ns,0.032571
+bf_top,max_delays_ns,2
 bf_top,period_ns,8.333
-bf_top,power_mw,292.92
-bf_top,setup_slack_ns,0.379131
-bf_top,synth_cells,12523
-bf_top,timed_endpoints,32340
-bf_top,wire_length_um,2.67185e+06
+bf_top,power_mw,297.96
+bf_top,setup_slack_ns,0.212553
+bf_top,synth_cells,14813
+bf_top,timed_endpoints,34824
+bf_top,wire_length_um,2.80436e+06
