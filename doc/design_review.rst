@@ -132,7 +132,7 @@ goals were fixed. These are its findings.
      - An I/O strip of 8 to 16 rows cannot hold the registers at the pixel banks' pins, the tile output and the register file (about 106,000 um2 of flops, 101% of an 8-row strip).
      - blocks placement
      - The strip keeps only what must stand at the banks' pins and the ports, and is sized from what the spine leaves; the register file, BIST controller, sequencer and configuration move into the spine.
-     - strip utilization of the placed top (run top-13: 22 rows at 0.544, pass; run release-1.1: 22 rows at 0.556, fail; run top-24: 23 rows at 0.547, pass)
+     - strip utilization of the placed top (run top-13: 22 rows at 0.544, pass; run release-1.1: 22 rows at 0.556, fail; run top-24: 23 rows at 0.547, pass; run release-1.2: 24 rows held to the outline limit, at 0.519 with the spine at 0.526, pass)
    * - S3
      - A spine of 200 to 270 um carries about 440 nets at its busiest cut, 0.38 to 0.52 nets a raw north-south track, against 0.32 for the spine that routed and 0.39 for one that overflowed.
      - blocks routing
@@ -142,7 +142,7 @@ goals were fixed. These are its findings.
      - A 270 um spine over an 8-row strip is 3,511 x 1,988 um, 1.77:1, outside the band of 1.44 to 1.76.
      - costs a target
      - The splits are given with their ratios, and the floorplan stage reports the ratio it builds.
-     - the floorplan report and the checklist's outline (run top-13: 3,529.44 x 2,041.20 um, 1.73, pass; run top-15, with the 4 um clearance above the north partitions: 3,529.44 x 2,044.98 um, 1.73, pass; run top-24, 23 strip rows: 3,529.44 x 2,048.76 um, 1.72, pass)
+     - the floorplan report and the checklist's outline (run top-13: 3,529.44 x 2,041.20 um, 1.73, pass; run top-15, with the 4 um clearance above the north partitions: 3,529.44 x 2,044.98 um, 1.73, pass; run top-24, 23 strip rows: 3,529.44 x 2,048.76 um, 1.72, pass; run release-1.2, 24 strip rows within 7,250,000 um2: 3,529.44 x 2,052.54 um, 1.72, pass)
    * - S5
      - The outline ceilings did not nest: a partition three rows taller moves the partition rows' pitch from 870 to 900 um and adds about 146,000 um2 of die, over the top's first ceiling.
      - costs a target
@@ -280,17 +280,17 @@ change made in metal alone on the released layout. Eight findings followed.
      - The spine's Metal2 and Metal4 showed full on the congestion maps, and the ECO rounds' incremental global route sent nets on detours of about 5 mm, which the round straightened by rewriting their guides (18 in run top-24) without a traced cause.
      - risk to every later change
      - The detours came from the rounds' incremental global route, which counts the routed wires as blockages and kept the global route's shares back again on top of them, closing the spine at the south partition row's pins. The rounds keep no share back. The straightening stays as a fallback that each round counts and reports and that fails above 20 nets. ``scripts/spine_tracks.tcl`` reports the spine's free Metal2 and Metal4 tracks per 100 um and the buses that take them. The spine itself stays full where the 256-bit load bus passes the south row's pins, since its width was set for the cut below that row.
-     - run spine-1 (cause, trials at global route); run top-25: one net straightened in the first round and none in the second (18 at run top-24); ``make spine-tracks`` on the final route of run top-25: Metal4 139 free tracks of 602 at 700 to 800 um, ``ld_data`` 223 of them taken
+     - run spine-1 (cause, trials at global route); run top-25: one net straightened in the first round and none in the second (18 at run top-24); ``make spine-tracks`` on the final route of run top-25: Metal4 139 free tracks of 602 at 700 to 800 um, ``ld_data`` 223 of them taken; run release-1.2, with the top's logic spread evenly: 27 nets straightened in the first round and 5 in the second, against a bound raised to 40 at the top, and Metal4 153 free tracks of 602 at 700 to 800 um
    * - J4
      - The spare groups held no flop and no tie-high, and about one cell of each type, so a change that adds a state bit or needs two multiplexers in one place could not be made in metal.
      - blocks the next job
      - Each group holds a flop of the design's scan type on the clock port's tree (``aclk`` as well in the fewest top groups that reach the ``aclk`` registers), a tie-high and a tie-low cell, and two or more of each logic type, on a lattice checked to 147 um of each point. The checklist gives each type's count and farthest distance, checks the flops' clock and held inputs, and accepts 1.8 to 2.3% of the level's cell area, since the reach and the minimum contents set a floor near 2.2% at the top.
-     - the checklist on runs partition-10 and partition-11 (26 groups, 1.89% and 1.88%, every type within 139.5 um) and top-25 (39 groups, 2.20%, every type within 147.8 um, 21 ``aclk`` flops within 143.9 um of the ``aclk`` registers); a copy with nine groups' NAND3 pairs taken out and a spare flop's reset open fails three figures (run partition-10); the partition's sign-off passes with the spare flops (run partition-11)
+     - the checklist on runs partition-10 and partition-11 (26 groups, 1.89% and 1.88%, every type within 139.5 um) and top-25 (39 groups, 2.20%, every type within 147.8 um, 21 ``aclk`` flops within 143.9 um of the ``aclk`` registers); a copy with nine groups' NAND3 pairs taken out and a spare flop's reset open fails three figures (run partition-10); the partition's sign-off passes with the spare flops (run partition-11); release-1.2: 26 groups, 1.85%, within 140.2 um, and 40 groups, 2.22%, within 146.9 um, 21 ``aclk`` flops within 144.7 um, both sign-offs pass
    * - J5
      - Release 1.1's I/O strip placed at 55.6% against 52% with 3 points either side, and main's fix was built only in a development run. The partition's rows in the sign-off record still hold partition-6's figures on the older library (setup 0.459 ns). The run table gave 12,531 cells for release 1.1's first build, and "82,374 over all levels" was not explained.
      - blocks sign-off
-     - The first build's count is corrected to 12,523, and 82,374 is sign-off's count of logic cells over all levels (4 x 17,632 + 11,846, cells after synthesis less buffers and ties). The strip gets 23 rows. A release built by one ``make signoff`` from an empty build renews both levels' records.
-     - floorplan check on runs top-24 and top-25 (strip 54.3%, spine 50.7%, band 54.8%, pass); open until the release build of the current commit
+     - The first build's count is corrected to 12,523, and 82,374 is sign-off's count of logic cells over all levels (4 x 17,632 + 11,846, cells after synthesis less buffers and ties). The strip gets the rows that the outline allows, and global placement spreads the logic over the strip and the spine. A release built from an empty build renews both levels' records.
+     - floorplan check on run release-1.2 (strip 51.9%, spine 52.6%, band 55.2%, pass); both levels' records renewed from it by whole runs with ``--record``
    * - J6
      - Every mode's constraints source the sign-off's own Tcl for ``at_mean_arrival``, which the chip team will not have.
      - blocks the hand-off

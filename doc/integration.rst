@@ -134,11 +134,11 @@ reset.
 Outline
 -------
 
-The block is 3,529.44 x 2,044.98 um (7.218 mm2, 1.73:1) at release 1.1, with
-its long edge south. Each partition is 1,600.32 x 820.26 um (run release-1).
-The next release is one row of 3.78 um taller, 3,529.44 x 2,048.76 um (7.231
-mm2, 1.72:1, run top-24). Its signal pins and south supply taps stay where they
-are, and the north supply taps move up with the north edge.
+The block is 3,529.44 x 2,052.54 um (7.244 mm2, 1.72:1) at release 1.2, with
+its long edge south, two rows of 3.78 um taller than release 1.1. Each
+partition is 1,600.32 x 820.26 um (run release-1.2). The signal pins and the
+south supply taps stand where release 1.1 had them, and the north supply taps
+move up with the north edge.
 
 Pins
 ----
@@ -288,7 +288,7 @@ so the session holds the macros' clock pins at 0 while the SDC is read. The
 register depends on the corner and not on the mode, and an OpenROAD session
 chose the same one at every level, mode and corner.
 
-.. list-table:: Reference registers, clock pin ``CLK`` of each (run top-24)
+.. list-table:: Reference registers, clock pin ``CLK`` of each (run release-1.2)
    :header-rows: 1
 
    * - Level
@@ -298,19 +298,19 @@ chose the same one at every level, mode and corner.
      - fast
    * - ``bf_part``
      - ``clk``
-     - ``u_delay/lane_fraction[2]_reg``
-     - ``u_delay/lane_fraction[2]_reg``
-     - ``row_pitch[2]_reg``
+     - ``ld_data_q[100]_reg``
+     - ``ld_data_q[61]_reg``
+     - ``lane_unit[0].u_lane/rotated_q[17]_reg``
    * - ``bf_top``
      - ``clk``
-     - ``u_ctrl.shadow_tx_col_step[78]_reg``
-     - ``ld_data[147]_reg``
-     - ``u_ctrl.shadow_tx_row_step[71]_reg``
+     - ``u_ctrl.shadow_tx_col_step[142]_reg``
+     - ``u_compound.bank_sum_q[23]_reg``
+     - ``u_sample_in.beat_data[45]_reg``
    * - ``bf_top``
      - ``aclk``
-     - ``tx_col_step[5]_reg``
-     - ``tx_col_step[117]_reg``
-     - ``tx_row_step[99]_reg``
+     - ``u_regs.read_address[6]_reg``
+     - ``u_regs.write_address[3]_reg``
+     - ``tx_base[246]_reg``
 
 The names belong to the netlist beside them, so every ``make handoff`` writes
 the files again.
@@ -324,7 +324,7 @@ that does not finish. The table goes to ``build/handoff/constraints.txt``, each
 session's log, slacks and differences to ``build/handoff/constraints/``. The 36
 sessions run four at a time on one thread each and take about 3 minutes.
 
-.. list-table:: Read-back of the hand-off constraints (run top-24)
+.. list-table:: Read-back of the hand-off constraints (run release-1.2)
    :header-rows: 1
 
    * - Level
@@ -338,50 +338,50 @@ sessions run four at a time on one thread each and take about 3 minutes.
      - func
      - 369
      - 4
-     - 0.977 ns
-     - 0.050 ns
+     - 0.793 ns
+     - 0.034 ns
      - 0 ps
    * - ``bf_part``
      - shift
      - 369
-     - 6
-     - 13.644 ns
-     - 0.050 ns
+     - 4
+     - 9.576 ns
+     - 0.034 ns
      - 0 ps
    * - ``bf_part``
      - bist
      - 369
      - 4
-     - 0.977 ns
-     - 0.050 ns
+     - 0.793 ns
+     - 0.034 ns
      - 0 ps
    * - ``bf_top``
      - func
      - 486
      - 82
-     - 0.462 ns
-     - 0.047 ns
+     - 0.141 ns
+     - 0.033 ns
      - 0 ps
    * - ``bf_top``
      - shift
      - 486
-     - 84
-     - 17.250 ns
-     - 0.047 ns
+     - 82
+     - 13.429 ns
+     - 0.033 ns
      - 0 ps
    * - ``bf_top``
      - bist
      - 486
      - 82
-     - 0.462 ns
-     - 0.047 ns
+     - 0.141 ns
+     - 0.033 ns
      - 0 ps
 
-Every slack agreed exactly, to the femtosecond, at all three corners. The
+Every slack agreed to the 0.01 ps that the table prints, at all three corners. The
 checks without a path are those of the mode pins and, at the top, of the 26
 unused inputs, of the 11 outputs tied to 0 and of the hold from the resets,
 which the top's SDC does not check. In shift the resets are held released and
-have no path either. On a copy of the same hand-off the check failed on each of
+have no path either. On a copy of run top-24's hand-off the check failed on each of
 three faulty files: the partition's fast func file with the slow corner's
 register (734 checks, up to 4.7 ps), the top's slow func file with the register
 that a plain session chooses (732 checks, up to 3.0 ps), and the top's typical
@@ -678,9 +678,9 @@ wrote the hand-off, in ``build/LEVEL/``, and from the level's checklist.
 Open items
 ----------
 
-Release 1.1 is signed off at both levels with ``--release`` on the kit's own
-Liberty (run release-1.1); release 1.0 was signed off on the flow platform's
-copy of the cell library (run release-1). The state of each item:
+Release 1.2 gives SIGNOFF PASS at both levels on the kit's own Liberty (run
+release-1.2); release 1.0 was signed off on the flow platform's copy of the
+cell library (run release-1). The state of each item:
 
 .. list-table::
    :header-rows: 1
@@ -688,18 +688,18 @@ copy of the cell library (run release-1). The state of each item:
    * - Item
      - State
    * - the top's setup on the kit's Liberty
-     - closed: +0.117 ns at sign-off and +0.058 ns in flat timing with grounded fill (run release-1.1)
+     - closed: +0.213 ns at sign-off and +0.052 ns in flat timing with grounded fill (run release-1.2)
    * - metal fill in the parasitics
-     - in the database and in the final extraction as grounded metal from run partition-8 on; sign-off's own extraction sees no fill. Flat timing reads setup with grounded fill and hold both with and without fill (run top-24: hold +0.040 ns with fill and +0.032 ns without at the fast corner)
+     - in the database and in the final extraction as grounded metal from run partition-8 on; sign-off's own extraction sees no fill. Flat timing reads setup with grounded fill and hold both with and without fill (run release-1.2: hold +0.033 ns with fill and +0.033 ns without at the fast corner)
    * - antenna at the partition inputs
      - the partition's abstract carries gate and diffusion areas per pin; the diodes beside partition inputs and the gates that partition outputs drive stay, since without them 144 nets of the release top break the ratio
    * - extra DRC rule decks
-     - run by ``make signoff`` at both levels on the release layouts (run release-1.1): 862 rules, no marker at either level; at the top the partitions and SRAM macros are black boxes
+     - run by the whole sign-off at both levels on the release layouts (run release-1.2): 862 rules, no marker at either level; at the top the partitions and SRAM macros are black boxes
    * - margins close to their bounds
-     - the top's IR drop on VSS 0.919% against its share of 0.96%, TopMetal2 density 65.9% against 70%, setup +0.117 ns and hold +0.029 ns (run release-1.1)
+     - the top's IR drop on VSS 0.929% against its share of 0.96%, hold +0.033 ns at the fast corner (run release-1.2)
    * - output ports
-     - the buffer of 80 of the top's 131 outputs and of 48 of the partition's 52 also drives the level's internal loads of that net, up to 988 um away (run top-20), so internal paths see the chip's port load, which a timing model cannot show
+     - closed: every output's buffer drives its port alone, within 100 um of the pin (checklist, run release-1.2)
    * - crossing hold buffers
-     - 37 on nets from the partitions, none into them (run release-1.1); they were placed at the tree stage before the first ECO round trimmed the clock delay chains. The first ECO round now takes such buffers out after its trim, and its hold repair puts back those that hold needs: on run top-24's input to the round, without the round's setup repair and routing, 39 were taken out and 7 put back, where otherwise the 39 stay and 1 is added. No build has run the round with it yet
+     - the first ECO round takes out the hold buffers that the tree stage put on the crossing nets before the trim, and its hold repair puts back those that hold needs: 63 out and 20 back in run release-1.2
    * - the top's I/O strip utilization
-     - 55.6% at placement in release 1.1 against 52% with 3 points either side (spine 51.2%), found by the floorplan check after the release; the floorplan now gives the strip 23 rows, and that top (run top-24, 3,529.44 x 2,048.76 um) places it at 54.7% and is signed off outside a release build
+     - closed: 51.9% at placement, spine 52.6%, with 24 strip rows held to the outline limit (run release-1.2); release 1.1 had placed it at 55.6%

@@ -423,10 +423,17 @@ the 0.39 of a 320 um spine that overflowed (runs top-3 and top-2), and with a
 follows from what is left: the placed logic (the area after synthesis times
 1.386, the growth that scan, spares, port buffers and repair gave the top's
 placement in run release-1.1) needs its rows at 52%, the spine provides most
-of them, and the strip gets the rest across the whole width, 23 rows. The
-placer keeps the strip's logic at the pixel banks' pins and the ports, so the
-strip places denser than the spine (54.7% and 50.4%, run top-24). The floorplan stage computes both from
-the netlist and the partition's abstract and reports them.
+of them, and the strip gets the rest across the whole width. The strip gives
+up a row that would take the die over the specification's 7,250,000 um2, as
+long as the rows stay within 3 points of 52% on average: at release 1.2 the
+logic asked for 25 rows and got 24 (52.5% on average). Global placement runs
+before spares, port buffers and repair, which add about 6 points in both
+regions, so its density target is 0.475, just above its own average. At 0.52
+it kept the strip's logic at the pixel banks' pins and the ports and the strip
+ended 6 points denser than the spine (56.4% and 50.6% on 24 rows); at 0.475
+they read 51.9% and 52.6% (run release-1.2). The floorplan stage computes the
+spine and the strip from the netlist and the partition's abstract and reports
+them.
 
 The spine routes without overflow at global route (run top-24), but it is
 busiest inside the south row's pin window, at the north edge of the two
@@ -531,8 +538,8 @@ Sizes and margins
      - 421 nets at the busiest cut over 0.36 of 4.17 raw tracks a micron, and two keep-outs of 4 um
      - 288.48 um
    * - I/O strip
-     - placed logic (area after synthesis times 1.386) at 52%, less the spine's rows, over the core's width
-     - 23 rows (86.94 um)
+     - placed logic (area after synthesis times 1.386) at 52%, less the spine's rows, over the core's width, within the die area limit
+     - 24 rows (90.72 um)
    * - partition row pitch
      - partition height and a 40 um gap, rounded up to the 30 um TopMetal2 pitch
      - 870 um, gap 49.74 um
@@ -541,7 +548,7 @@ Sizes and margins
      - 3,529.44 um
    * - die height
      - I/O strip, pixel band, two partition rows and the row gap, at least 4 um above the north partitions for the last TopMetal2 strap, two edge margins of 22.68 um
-     - 2,048.76 um, 7.231 mm2, aspect ratio 1.72 (floorplan stage, run top-24; 2,044.98 um with the 22 strip rows of release 1.1, and 2,041.20 um in run top-13 without the clearance)
+     - 2,052.54 um, 7.244 mm2, aspect ratio 1.72 (floorplan stage, run release-1.2)
 
 Test
 ----
@@ -843,7 +850,7 @@ the defaults, and a level may set others in its routing settings.
    * - a round straightened the guides of more nets than the limit
      - none
      - ``eco_round_detour_limit``
-     - 20 nets
+     - 20 nets, 40 at the top
    * - a round that gives diodes ends with a gate over the antenna ratio
      - none
      - ``eco_round_allow_antenna``
@@ -857,7 +864,9 @@ boxes (limit M nets)``. Run top-24 straightened one net in its first round and
 18 in its second, and run top-23 20 in its second. The rounds' incremental
 global route now keeps no share of any layer back, since it already counts the
 routed wires as blockages (run spine-1), and run top-25 straightened one net
-in its first round and none in its second.
+in its first round and none in its second. With the top's logic spread evenly,
+release 1.2's first round straightened 27 nets round the spine's foot and its
+second 5, so the top allows 40.
 
 A gate that a round's diode passes leave over the ratio gets an
 sg13g2_buf_4 at its pin, whose larger gate takes the long wire (run top-25: a
