@@ -505,6 +505,46 @@ on its own extraction, and hold is the worst over both corners.
      - 0
      - 12,523
      - 3,529.44 x 2,048.76
+   * - ``release-1.2``
+     - bf_part
+     - make signoff of the reset changes; whole sign-off with the record renewed, SIGNOFF PASS
+     - +0.274
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - 18,511
+     - 1,600.32 x 820.26
+   * - ``release-1.2`` (first top)
+     - bf_top
+     - placement: 25 strip rows, die 7,257,659 um2 over the outline limit, strip 55.8%; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14,821
+     - 3,529.44 x 2,056.32
+   * - ``release-1.2`` (second top)
+     - bf_top
+     - 24 strip rows and even placement; first ECO round stopped on 27 straightened detours (limit 20)
+     - +0.308 (global route)
+     - 0.000
+     - -0.170 (global route)
+     - -
+     - -
+     - 14,821
+     - 3,529.44 x 2,052.54
+   * - ``release-1.2``
+     - bf_top
+     - rounds with 27 and 5 straightened detours, the port net renamed at the final stage; whole sign-off with the record renewed, SIGNOFF PASS
+     - +0.213 (flat +0.052)
+     - 0.000
+     - +0.033 (flat +0.033 with and without fill)
+     - 0
+     - 0
+     - 14,813
+     - 3,529.44 x 2,052.54
 
 Records:
 
@@ -615,3 +655,11 @@ Records:
 * ``top-25``: the top on partition-10's views with the new spares, lone output
   buffers, the rounds' guards, finer trim and no global-route shares; 79 stale
   crossing hold buffers out and none back, no detour in the second round.
+* ``bench-3``: tests of a core reset in mid-BIST and just after each interrupt
+  event, failing on the RTL before the reset changes and passing after; a BIST
+  access count that catches the new draw's surviving mutant.
+* ``release-1.2``: the reset changes through both levels from an empty build
+  folder; the top's outline held to its limit, its placement spread evenly,
+  and its ECO round's detour bound raised; the first top's sign-off failed on a port net left
+  under another port's name, renamed at the final stage; SIGNOFF PASS at both
+  levels, own checks pass.
