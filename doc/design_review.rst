@@ -20,7 +20,7 @@ the plan against the requirements.
      - In shift mode a 0 shifted into a reset synchronizer's second stage asserts the core reset and clears every register mid-shift.
      - blocks sign-off
      - ``bf_reset_sync`` passes its pin through a kit mux in test mode, and its flops are left off the chains.
-     - ``scripts/scan_shift.py`` through every chain with 0101 and walking-one patterns on the final netlists (pass: 4 x 766 in the partition, 20 chains at the top, runs partition-4 and top-9)
+     - ``scripts/scan_shift.py`` through every chain with 0101 and walking-one patterns on the final netlists (pass at both levels, runs partition-4 and top-9, and on every release build since, run release-1.2 the last)
    * - R2
      - A BIST start in mid-load or mid-compute breaks the A_BIST_EN rule and drops beats and pixels silently.
      - blocks a requirement

@@ -716,8 +716,8 @@ share is measured over the level's own standard cells, spares included and
 decap, filler, macros and partitions left out. The contents above cost about
 252 um2 a group, 316 um2 with an ``aclk`` flop, so the number of groups that
 the reach asks for sets a floor on the share. The top's two thin areas (the I/O
-strip, 87 um tall, and the spine, 280 um wide) need 39 groups, which puts the
-top near 2.2%, and the checklist accepts 1.8 to 2.3%. The groups are placed
+strip, 91 um tall, and the spine, 280 um wide) need 40 groups, which puts the
+top near 2.2% (2.22%, run release-1.2), and the checklist accepts 1.8 to 2.3%. The groups are placed
 before the tree and the repairs, which add to the cell area by a factor of
 1.26 at the top and 1.08 in the partition, so the extra pairs are sized for
 the placed area times that factor. Decap
