@@ -114,7 +114,7 @@ Phases of one angle:
 The first command of an angle is issued in the cycle after the last beat is
 accepted. The compute phase ends with the last command's eight-cycle slot, and the next
 load starts after a drain of 26 cycles, 34 cycles after the last command. After
-a tile's last angle, ``pix_valid`` rises 32 cycles after the last command. One
+a tile's last angle, ``pix_valid`` rises 33 cycles after the last command. One
 angle takes 2,048 + 16,384 + 26 = 18,458 cycles from its first accepted beat to
 the next angle's first accepted beat when neither stream stalls. With L lanes
 the compute phase takes 8 x 8 x ceil(256 / L) cycles (5,504 at L = 3).
