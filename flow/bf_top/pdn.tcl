@@ -20,8 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # a ring whose TopMetal1 sides run along the east and west edges, TopMetal1 straps over the top's own
 # area (cut where a partition stands) and TopMetal2 straps across the whole die
 define_pdn_grid -name core -voltage_domains CORE
+# pdngen judges the ring's fit with the TopMetal2 spacing on both axes, so the TopMetal1 sides look
+# 1.84 um too wide for the margin. Its check is turned off here, and every supply shape is held to the
+# die below instead.
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $grid_ring_width -spacings $grid_ring_spacing \
-  -core_offsets $grid_ring_offset
+  -core_offsets $grid_ring_offset -allow_out_of_die
 add_pdn_stripe -grid core -layer Metal1 -width $grid_metal1_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $grid_tm1_width -pitch $grid_tm1_pitch -offset $grid_tm1_offset \
   -extend_to_core_ring
@@ -51,6 +54,21 @@ define_pdn_grid -name partition -macro -cells $partition
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# supply shapes inside the die
+set die [$block getDieArea]
+foreach name $power_nets {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+        error [format "%s: %s shape (%.2f %.2f) (%.2f %.2f) leaves the die" $name $layer \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] \
+          [ord::dbu_to_microns [$box yMax]]]
+      }
+    }
+  }
+}
 
 # Beside a pixel bank, the bank's Metal5 straps reach under the TopMetal1 strap that they join, and a
 # rail's via stack that lands in or just beside one sets its cuts and pads across the strap's own

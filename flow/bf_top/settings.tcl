@@ -73,7 +73,9 @@ set grid_tm2_pitch 30.0
 set grid_tm2_stripe_lead 10.26
 set grid_tm2_offset_origin -20.0
 set grid_ring_width 8.0
-set grid_ring_spacing 2.0
+# TopMetal2 sides, then TopMetal1 sides. The kit's rule TM2.bR asks 5 um between TopMetal2 lines wider
+# than 5 um that run side by side for over 50 um, as the ring's north and south sides do.
+set grid_ring_spacing {5.0 2.0}
 set grid_ring_offset 1.0
 set grid_bank_tm1_width 2.8
 set grid_bank_tm1_pitch 11.24
