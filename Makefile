@@ -19,7 +19,7 @@ PARTITION_VIEWS = $(BUILD)/bf_part/bf_part.lef $(foreach corner,slow typical fas
 HANDOFF_VIEWS = $(PARTITION_VIEWS)
 TOP_VIEWS = $(BUILD)/bf_top/bf_top.lef $(foreach corner,slow typical fast,$(BUILD)/bf_top/bf_top_$(corner).lib)
 
-.PHONY: all bf_part bf_top abstract handoff images signoff signoff-bf_part signoff-bf_top own-checks flat-timing checklist spine-tracks check-views scan-shift reset-x bist-macros kit-macros ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
+.PHONY: all bf_part bf_top abstract handoff images signoff signoff-bf_part signoff-bf_top own-checks flat-timing checklist spine-tracks check-views scan-shift reset-x bist-macros kit-macros wide-space ir check-floorplan ci-flow ci ci-model ci-bench ci-early clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -311,9 +311,15 @@ kit-macros: $(BUILD)/bf_part/final.gds $(BUILD)/bf_top/final.gds
 	$(PYTHON_EXE) scripts/kit_macros.py $(BUILD)/bf_part/final.gds
 	$(PYTHON_EXE) scripts/kit_macros.py $(BUILD)/bf_top/final.gds
 
+# the kit's TM2.bR at the top, whose TopMetal2 ring and straps are the only TopMetal2 drawing of
+# either level (the partition's is fill); sign-off's deck reports no marker for two wide lines
+wide-space: $(BUILD)/bf_top/final.gds
+	$(PYTHON_EXE) scripts/wide_space.py $(BUILD)/bf_top/final.gds --top bf_top
+
 own-checks:
 	status=0; \
-	for check in check-floorplan scan-shift reset-x bist-macros flat-timing checklist spine-tracks check-views kit-macros; do \
+	for check in check-floorplan scan-shift reset-x bist-macros flat-timing checklist spine-tracks check-views kit-macros \
+	    wide-space; do \
 	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 

@@ -501,8 +501,12 @@ partitions' origin, so that a strap's lower edge lies 10.26 um above each
 multiple of 15 um of the partition, where the partition's TopMetal2 fill
 stripes expect it. TopMetal1 straps 9.8 um wide at a 23 um pitch for each rail
 (12 of each in the spine, 40.8% of its width for each) run north-south over the
-top's own rows, that is the spine and the I/O strip, and a TopMetal1 ring side
-runs along the east and west edges. The top's rails are joined to TopMetal1 by
+top's own rows, that is the spine and the I/O strip. A supply ring 8 um wide
+for each rail lies 1 um outside the core, on TopMetal2 along the north and
+south edges and on TopMetal1 along the east and west edges. Its TopMetal2 sides
+are 5 um apart, since the kit's rule TM2.bR asks that space of lines wider
+than 5 um running side by side for more than 50 um, and its TopMetal1 sides
+2 um apart. The top's rails are joined to TopMetal1 by
 via stacks two columns wide, so that the stacks leave the spine's Metal2 and
 Metal4 tracks free beside them. Over each pixel bank, a TopMetal1 strap 2.8 um
 wide lies on every column of the bank's upright Metal4 supply pins, which stand

@@ -182,6 +182,6 @@ levels. `.ci/run` calls it.
 levels and the project's own checks (`make own-checks`: floorplan at placement,
 scan shift, four-state reset, BIST per macro, flat timing, checklist, the
 spine's free tracks, the timing models against each level's own timing, the
-kit's SRAM layouts). It takes hours and runs outside CI. `make handoff` builds
+kit's SRAM layouts, the kit's rule TM2.bR at the top). It takes hours and runs outside CI. `make handoff` builds
 the hand-off views that the integration notes list, with each mode's
 constraints written for each corner and read back in a plain OpenSTA session.
