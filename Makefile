@@ -312,7 +312,7 @@ kit-macros: $(BUILD)/bf_part/final.gds $(BUILD)/bf_top/final.gds
 	$(PYTHON_EXE) scripts/kit_macros.py $(BUILD)/bf_top/final.gds
 
 # the kit's TM2.bR at the top, whose TopMetal2 ring and straps are the only TopMetal2 drawing of
-# either level (the partition's is fill); sign-off's deck reports no marker for two wide lines
+# either level (the partition's is fill); the kit's deck reports no marker where both lines are wide
 wide-space: $(BUILD)/bf_top/final.gds
 	$(PYTHON_EXE) scripts/wide_space.py $(BUILD)/bf_top/final.gds --top bf_top
 

@@ -177,7 +177,12 @@ Power
 
 The block has one supply, VDD and VSS at 1.2 V nominal. The chip grid feeds each
 rail through six TopMetal2 taps, three on the north edge and three on the south,
-at one sixth, one half and five sixths of the block's width. The static drop
+at one sixth, one half and five sixths of the block's width. The taps lie on
+the supply ring's TopMetal2 sides and are 10 um long and 8 um deep. VDD is on
+the outer side, 0.68 to 8.68 um in from the north and south edges, and VSS on
+the inner side, 13.68 to 21.68 um in (run release-1.3). Chip TopMetal2 that
+runs beside these sides for more than 50 um must keep 5 um from them, by the
+kit's rule TM2.bR for lines wider than 5 um. The static drop
 limit is 2% per rail at 1.25 times the power of full-aperture beamforming,
 which the block shares out as 0.64% inside a partition and 0.96% in the top at
 beamforming power.

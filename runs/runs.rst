@@ -545,6 +545,26 @@ on its own extraction, and hold is the worst over both corners.
      - 0
      - 14,813
      - 3,529.44 x 2,052.54
+   * - ``release-1.3``
+     - bf_part
+     - make signoff of the top's ring change, built from synthesis; SIGNOFF PASS, the same layout as release-1.2
+     - +0.274
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - 18,511
+     - 1,600.32 x 820.26
+   * - ``release-1.3``
+     - bf_top
+     - make signoff with the ring's TopMetal2 sides 5 um apart; SIGNOFF PASS, no TM2.bR marker (own check)
+     - +0.213
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 14,813
+     - 3,529.44 x 2,052.54
 
 Records:
 
@@ -663,3 +683,6 @@ Records:
   and its ECO round's detour bound raised; the first top's sign-off failed on a port net left
   under another port's name, renamed at the final stage; SIGNOFF PASS at both
   levels, own checks pass.
+* ``release-1.3``: the top's ring with its TopMetal2 sides 5 um apart for the
+  kit's rule TM2.bR, which neither sign-off's DRC nor the kit's deck reported;
+  an own check of the rule; SIGNOFF PASS at both levels from one make signoff.

@@ -49,7 +49,7 @@ for pair in pairs.each():
         markers.append(pair)
 
 print(f"{args.top}: TM2.bR, TopMetal2 over {width} um wide with a run over {run} um keeps {space} um: "
-      f"{metal.count()} shapes, {wide.count()} wide, {pairs.count()} pairs checked")
+      f"{metal.count()} shapes, {wide.count()} wide, {pairs.count()} pairs closer over such a run")
 for pair in markers:
     box = pair.bbox()
     print(f"{args.top}: TM2.bR marker at ({box.center().x * dbu:.2f}, {box.center().y * dbu:.2f}), "
